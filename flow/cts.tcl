@@ -33,11 +33,13 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins held apart"
 # balances the gated branches against it; groups of four gates within 150 um keep that tree short.
 # Characterized up to its default load, it drives 0.5 pF of branch wire with slews of up to 0.8 ns
 # at the slow corner, so the load is capped at 0.2 pF (the units here are seconds and farads).
+# The tree's nets keep the default wire rule: with the builder's double-spacing rule the global
+# router's antenna repair stopped on a heap underflow (GRT-0183) in the trial route.
 configure_cts_characterization -max_slew 0.3e-9 -max_cap 0.2e-12
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 80 \
-    -macro_clustering_size 4 -macro_clustering_max_diameter 150 -repair_clock_nets
+    -macro_clustering_size 4 -macro_clustering_max_diameter 150 -repair_clock_nets -apply_ndr none
 
 # Drive each tree from a strong buffer at its port, with repeaters every 400 um on the way to the
 # root. The port's own driver would meet the long wire to the root with a slew of about 0.8 ns at

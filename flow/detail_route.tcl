@@ -15,10 +15,16 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -verbose 1 -output_drc $reports/route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_options
 
-# Repair antennas left by the routes, and route the diodes in
+# Repair antennas left by the routes, and route the diodes in. The repair's own global route can stop
+# with GRT-0183 on an untouched net; the diodes placed by then are routed, and the stage goes on
+# with the antennas reported below.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]
     detailed_route {*}$route_options
+    if {$stopped} {
+        puts "detail_route: antenna repair stopped in round $round: $message"
+        break
+    }
 }
 
 # Reroute the nets of the markers that the router leaves, from their global routes. Its last

@@ -264,6 +264,29 @@ def shorten(items, neighbours=8, passes=20):
     return [items[node] for node in path]
 
 
+def has_async_reset(inst):
+    """True when the flop has a reset or set pin that is not tied off, as it is on spare flops."""
+    for pin in ("RESET_B", "SET_B"):
+        iterm = inst.findITerm(pin)
+        if iterm is not None and iterm.getNet() is not None and not is_constant(iterm.getNet()):
+            return True
+    return False
+
+
+def end_on_reset_flop(chain, synchronizer_stages, port):
+    """End the chain on a flop with a working reset or set, so that scan_out is known once reset is
+    applied. The flop nearest the tail that has one, and is no synchronizer stage, moves to the end."""
+    if has_async_reset(chain[-1]):
+        return chain
+    for index in range(len(chain) - 1, -1, -1):
+        inst = chain[index]
+        if has_async_reset(inst) and inst.getName() not in synchronizer_stages:
+            print(f"scan_stitch: chain {port} ends on {plain(inst.getName())}, moved from position "
+                  f"{index} of {len(chain)}, since {plain(chain[-1].getName())} has no reset")
+            return chain[:index] + chain[index + 1:] + [inst]
+    sys.exit(f"scan_stitch: chain {port} has no flop with a reset to end on")
+
+
 def split_stripes(items, sizes):
     """Cut items sorted west to east into stripes of the given flop counts."""
     items = sorted(items, key=lambda item: (item[0], item[1]))
@@ -437,7 +460,8 @@ def main():
             sys.exit(f"scan_stitch: no port {args.scan_in}[{port}] or {args.scan_out}[{port}]")
         x_in, x_out = pin_x(scan_in_bterm), pin_x(scan_out_bterm)
         reverse = x_in is not None and x_out is not None and x_in > x_out
-        ordered[port] = [inst for item in shorten(serpentine(items, columns, reverse)) for inst in item[2]]
+        chain = [inst for item in shorten(serpentine(items, columns, reverse)) for inst in item[2]]
+        ordered[port] = end_on_reset_flop(chain, set(pairs) | seconds, port)
 
     # Find the scan enable
     scan_enable = block.findBTerm(args.scan_enable)
