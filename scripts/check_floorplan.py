@@ -29,6 +29,7 @@ parser.add_argument("--spare-distance", type=float, default=60.0)
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--balance", type=float, default=1.0, help="spread of the clk chains in percent")
 parser.add_argument("--resolution", type=float, default=2.0)
+parser.add_argument("--routed", action="store_true", help="the database must hold routing, and its wires are checked")
 args = parser.parse_args()
 if not args.database:
     parser.error("a database is required")
@@ -204,6 +205,33 @@ for net in block.getNets():
             if overlaps(box_of(shape), keepout):
                 straps += 1
 report("keepout_straps", straps == 0, f"{straps} supply shapes in the keep-out")
+
+# Signal and clock wires in the keep-out, on a routed database; a placed one has none to read
+routed = 0
+wired = []
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None:
+        continue
+    routed += 1
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    inside = False
+    while not inside and paths.getNextPath(path):
+        piece = odb.dbWirePathShape()
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), keepout):
+                inside = True
+                break
+    if inside:
+        wired.append(plain(net.getName()))
+if routed or args.routed:
+    report("keepout_wires", routed > 0 and not wired,
+           f"{len(wired)} of {routed} routed nets have wires in the keep-out" + (f", such as {wired[0]}" if wired else ""))
+else:
+    print("check_floorplan: note: keepout_wires not judged, since the placed database holds no routing")
 routing_layers = [layer for layer in tech.getLayers() if layer.getType() == "ROUTING"]
 covered = set()
 for obstruction in block.getObstructions():

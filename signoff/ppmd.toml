@@ -33,12 +33,30 @@ sdc = ["constraints/ppmd_shift.sdc"]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM Liberty sets a 0.04 ns transition limit on its address and mask pins that no kit cell can drive; the SDC holds these pins to its own max transition"
 
+# Register interface bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot",
+         "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+         "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "every writable field lies in byte 0 of a word-aligned register, so the two low address bits, the protection bits, wstrb[3:1] and wdata[31:8] are ignored (interface, Register port)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY (interface, Register port)"
+
 # Scan inserted after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement, so the synthesized netlist has no chains"
+
+# Register arrays that synthesis stores as wider words
+[[retimed]]
+registers = ["u_siso.u_backward_branch.sum_1", "u_siso.u_backward_branch.h_2", "u_siso.u_warmup_branch.sum_1", "u_siso.u_extrinsic.total"]
+reason = "Yosys widens these register arrays into fewer words (opt_mem_widen), so the netlist's flop [w][b] holds another entry than the RTL's [w][b] of the same name"
 
 # Reset synchronizers
 [[crossing]]
