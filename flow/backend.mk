@@ -1,12 +1,12 @@
 # ppmd back end: clock tree, routing, final views and sign-off
 
-.PHONY: cts groute route final gds handoff eco_timing signoff
+.PHONY: cts groute route eco final gds handoff checks signoff
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF := $(OUT)/handoff
 SIGNOFF_OUT := $(OUT)/signoff
-ROUTED ?= $(OUT)/10_route.odb
+ROUTED ?= $(OUT)/11_eco.odb
 
 # Stage 8: clock tree, then timing repair against it
 CTS_SETTINGS := SETUP_MARGIN=0.0 HOLD_MARGIN=0.1
@@ -42,19 +42,19 @@ $(OUT)/10_route.odb: $(STAMPS)/route
 
 route: $(OUT)/10_route.odb
 
-# Timing ECO on the routed database, from the parasitics of a sign-off run. Its result becomes the
-# final database with 'make final ROUTED=$(OUT)/11_eco.odb'.
+# ECO round on the routed database, timed on its own extraction: SRAM inputs buffered where their nets
+# break an antenna rule, then slew, setup and hold repaired, and the changes routed
 ECO_SETTINGS := SETUP_MARGIN=0.05 HOLD_MARGIN=0.05
 
-$(STAMPS)/eco_timing: $(OUT)/10_route.odb FORCE
-	@$(call STAMP,$(ECO_SETTINGS)) flow/eco_timing.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $< \
-	    $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef)
+$(STAMPS)/eco: $(OUT)/10_route.odb FORCE
+	@$(call STAMP,$(ECO_SETTINGS)) flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
 
-$(OUT)/11_eco.odb: $(STAMPS)/eco_timing
-	$(ECO_SETTINGS) INPUT=$(OUT)/10_route.odb PARASITICS=$(SIGNOFF_OUT)/parasitics OUTPUT=$@ \
-	    $(call OPENROAD,11_eco) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/11_eco.log
+$(OUT)/11_eco.odb: $(STAMPS)/eco
+	INPUT=$(OUT)/10_route.odb PARASITICS=$(OUT)/parasitics_route $(call OPENROAD,11_extract) flow/extract.tcl 2>&1 | tee $(LOGS)/11_extract.log
+	$(ECO_SETTINGS) INPUT=$(OUT)/10_route.odb PARASITICS=$(OUT)/parasitics_route OUTPUT=$@ \
+	    $(call OPENROAD,11_eco) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
-eco_timing: $(OUT)/11_eco.odb
+eco: $(OUT)/11_eco.odb
 
 # Final database: fill, supplies, netlist and DEF
 $(STAMPS)/final: $(ROUTED) FORCE
@@ -100,6 +100,22 @@ $(HANDOFF)/done: $(STAMPS)/handoff
 
 handoff: $(HANDOFF)/done
 
-# Sign-off of the whole design
+# The project's own checks of the final database: floorplan, keep-out, spares and chains, a scan
+# shift through every chain, and the four-state reset check on the final netlist
+checks: $(OUT)/final.odb $(OUT)/final.v
+	@mkdir -p $(REPORTS)
+	status=0; \
+	$(call OPENROAD_PYTHON,15_check_floorplan) scripts/check_floorplan.py $(OUT)/final.odb --routed 2>&1 | tee $(LOGS)/15_check_floorplan.log || status=1; \
+	nice python3 scripts/scan_shift_sim.py $(OUT)/final.odb --work $(OUT)/scan_sim 2>&1 | tee $(LOGS)/15_scan_shift.log || status=1; \
+	XCHECK_BUILD=$(OUT)/xcheck_final nice bash scripts/reset_xcheck.sh --netlist $(OUT)/final.v 2>&1 | tee $(LOGS)/15_reset_xcheck.log || status=1; \
+	exit $$status
+
+# Sign-off of the whole design, then the project's own checks. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(OUT)/final.gds $(HANDOFF)/done
-	nice signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
+	status=0; \
+	nice signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -1,0 +1,186 @@
+# ECO round on the routed ppmd
+
+source flow/load.tcl
+set ::clock_tree_built 1
+load_design $::env(INPUT)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow* */sky130_fd_sc_hd__sdlclkp* */sky130_fd_sc_hd__dlclkp*}]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
+
+# Time on the parasitics extracted from the routed database
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $::env(PARASITICS)/$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# Note each cell's master and place and each net's pins, then lock the cells, so that only new and
+# resized cells move
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+set cells_before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# Buffer the SRAM inputs whose nets break an antenna rule. The macro views give each input a small
+# gate area, so a long met4 wire into the pin stays over the limit even with diodes; a buffer beside
+# the macro leaves that wire on the buffer's larger gate.
+check_antennas -report_file $reports/eco_antennas_before.rpt
+set handle [open $reports/eco_antennas_before.rpt]
+set antenna_nets [dict create]
+foreach {match name} [regexp -all -inline -line {^Net:\s+(\S+)} [read $handle]] {
+    dict set antenna_nets $name 1
+}
+close $handle
+set buffered 0
+foreach name [dict keys $antenna_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+            continue
+        }
+        # Place the buffer just outside the 20 um halo, across the macro edge nearest the pin
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$iterm getAvgXY] ok x y
+        set box [$inst getBBox]
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+        set reach [expr {22 * $dbu}]
+        switch $side {
+            0 { set x [expr {[$box xMin] - $reach}] }
+            1 { set x [expr {[$box xMax] + $reach}] }
+            2 { set y [expr {[$box yMin] - $reach}] }
+            3 { set y [expr {[$box yMax] + $reach}] }
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        incr buffered
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_macro_buffer_$buffered -net_name eco_macro_pin_$buffered
+    }
+}
+puts "eco: $buffered SRAM inputs buffered for antennas"
+
+# Repair slew, setup and hold. Buffer removal and pin swaps are left out, since they would rewire
+# nets that keep their routes.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Free the resized cells, which keep their old place and can overlap a neighbour, and legalize
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Drop the wires of every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND}
+        && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets rerouted"
+
+# Reroute the nets of the markers left by the router from their global routes. Its stubborn-tile
+# iterations kept a few dozen markers around the new cells in the trial ECOs.
+proc reroute_markers {options} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+        set nets [dict create]
+        set handle [open $::reports/eco_route_drc.rpt]
+        foreach source [regexp -all -inline {net:\S+} [read $handle]] {
+            set name [string range $source 4 end]
+            if {$name ni {VDD VSS}} {
+                dict set nets $name 1
+            }
+        }
+        close $handle
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: round $round, [dict size $nets] nets of [drt::detailed_route_num_drvs] markers routed again"
+        detailed_route {*}$options
+    }
+}
+
+# Route the changes, then repair the antennas that the new routes broke
+set route_options [list -verbose 1 -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20]
+detailed_route {*}$route_options
+reroute_markers $route_options
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route {*}$route_options
+    reroute_markers $route_options
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+set antennas [ant::antenna_violation_count]
+set violations [drt::detailed_route_num_drvs]
+write_db $::env(OUTPUT)
+
+puts [format "eco: setup slack %.3f ns and hold slack %.3f ns before the round" $setup_before $hold_before]
+puts "eco: $violations routing violations, $antennas antenna violations"
