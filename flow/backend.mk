@@ -1,6 +1,6 @@
 # ppmd back end: clock tree, routing, final views and sign-off
 
-.PHONY: cts groute route eco final gds handoff checks signoff
+.PHONY: cts groute route eco final gds snapshot handoff checks signoff
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -43,8 +43,8 @@ $(OUT)/10_route.odb: $(STAMPS)/route
 route: $(OUT)/10_route.odb
 
 # ECO round on the routed database, timed on its own extraction: SRAM inputs buffered where their nets
-# break an antenna rule, then slew, setup and hold repaired, and the changes routed
-ECO_SETTINGS := SETUP_MARGIN=0.05 HOLD_MARGIN=0.05
+# break an antenna rule, hold repaired, and the changes routed
+ECO_SETTINGS := HOLD_MARGIN=0.05
 
 $(STAMPS)/eco: $(OUT)/10_route.odb FORCE
 	@$(call STAMP,$(ECO_SETTINGS)) flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
@@ -81,6 +81,12 @@ $(OUT)/final.gds: $(STAMPS)/gds
 	    2>&1 | tee $(LOGS)/13_gds.log
 
 gds: $(OUT)/final.gds
+
+# Picture of the final layout
+$(REPORTS)/final_layout.png: $(OUT)/final.gds flow/snapshot.py
+	klayout -b -r flow/snapshot.py -rd gds=$< -rd lyp=$(PLATFORM)/sky130hd.lyp -rd out=$@ 2>&1 | tee $(LOGS)/13_snapshot.log
+
+snapshot: $(REPORTS)/final_layout.png
 
 # Hand-off views: abstract, timing model and parasitics of each corner, netlist and constraints
 $(STAMPS)/handoff: $(OUT)/final.odb $(OUT)/final.v FORCE

@@ -11,6 +11,16 @@ set block [ord::get_db_block]
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
 
+# Keep new cells out of the gaps between macros while the ECO lasts. Their rows have no taps, and
+# the soft blockages that kept placement out do not bind the legalizer.
+set gap_blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend gap_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # Time on the parasitics extracted from the routed database
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     read_spef -corner $corner $::env(PARASITICS)/$corner.spef
@@ -92,21 +102,10 @@ foreach name [dict keys $antenna_nets] {
 }
 puts "eco: $buffered SRAM inputs buffered for antennas"
 
-# Repair slew, setup and hold. Buffer removal and pin swaps are left out, since they would rewire
-# nets that keep their routes.
+# Repair hold, then legalize the new cells. Slew and setup repair are left out: with no parasitics
+# for the nets they create, the repair in the first ECO trial left longer nets than it mended.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# Free the resized cells, which keep their old place and can overlap a neighbour, and legalize
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-    }
-}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -180,6 +179,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $reports/eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
+foreach blockage $gap_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 write_db $::env(OUTPUT)
 
 puts [format "eco: setup slack %.3f ns and hold slack %.3f ns before the round" $setup_before $hold_before]

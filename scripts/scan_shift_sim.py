@@ -24,6 +24,7 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--export", action="store_true", help=argparse.SUPPRESS)
 args = parser.parse_args()
+args.work = os.path.abspath(args.work)
 if not args.database:
     parser.error("a database is required")
 
