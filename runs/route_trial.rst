@@ -54,3 +54,7 @@ What was not checked
 No parasitics were extracted, and no sign-off timing, DRC, LVS, antenna, power or IR check was run on
 the trial. The shift mode was timed once after global route (setup +20.7 ns, hold +0.069 ns at ff),
 but its clock slew was not measured.
+
+The trial route was later finished outside ``build/ppmd``: 0 router violations after the first
+pass and three antenna rounds, 7 antenna nets left, and 4 after a further repair, in 118 minutes
+with 4 threads. The sign-off run on it is recorded in runs/signoff_trial.rst.

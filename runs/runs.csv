@@ -8,4 +8,13 @@ place_6,placed,63325,563797,46.7,2.557,0.0,0.0,0.049,0,0,14.5,read capture flops
 place_7,placed,63123,561436,43.7,2.779,0.0,0.0,0.05,0,0,11.8,die 35 um taller for the 45% rule
 route_trial_cts,cts,65834,604270,,1.031,0.0,0.0,0.098,,,,trial of the back-end stages on placement run 7; 706 hold buffers
 route_trial_groute,global_route,68836,620325,,0.499,0.0,0.0,0.069,0,,,trial; 24 antenna violations before diodes
-route_trial_droute,detail_route (not finished),,,,,,,,,1,,trial; 1 router violation after 32 stubborn-tile iterations
+route_trial_droute,detail_route,,,,,,,,,0,118,trial; 0 router violations and 4 antenna nets after three antenna rounds and a fourth repair (4 threads)
+signoff_trial,signoff,,621516,46.7,1.333,0.0,0.0,0.023,0,0,19,trial route on the 1530 um die; failed rtl structure antenna electrical record (runs/signoff_trial.rst)
+full_1530,detail_route (stopped),69124,621970,,-1.110,-1.110,-2.646,-0.106,0,,,same scripts on the 1530 um die; groute missed setup; stopped once the outline was derived
+full_1553_placed,placed,63309,563255,42.3,2.761,0.0,0.0,0.048,0,0,14,die 1553 um from the 45% rule; chains end on reset flops
+full_1553_cts,cts,65508,603560,,1.321,0.0,0.0,0.100,,,3,tree without wire rule; 460 hold buffers
+full_1553_groute,global_route,68747,617300,,1.171,0.0,0.0,0.054,0,,5,15 antennas left
+full_1553_droute,detail_route,,,,,,,,,0,60,10 antenna nets left (9 into SRAM din0)
+full_1553_signoff_before_eco,signoff,71023,623050,,1.232,0.0,0.0,0.037,0,0,18,failed antenna (10) and slew (2389 pins at ss)
+full_1553_eco_1,signoff (stopped after the timing checks),,,,,,,,,,,ECO with slew and setup repair: worst slew 4.8 ns; 15 cap misses; 37 untapped cells; discarded
+full_1553,signoff,71177,623488,45.2,1.233,0.0,0.0,0.057,0,0,18,final; failed electrical only (slew 2668 pins at ss; pending) (runs/full_run.rst)
