@@ -172,3 +172,7 @@ clean-flow:
 	rm -rf $(OUT)
 
 FORCE:
+
+# Metal-only respin: patched RTL and bench, ECO scripts and both revisions' views
+-include eco/eco.mk
+-include flow/respin.mk

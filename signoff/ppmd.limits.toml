@@ -86,3 +86,8 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
 [[goal]]
 figure = "bench_codeword_cycles"
 max = 7000
+
+# Outline at RTL freeze: 45% utilization of the area left after macros, halos and the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 3727200

@@ -9,11 +9,6 @@ synth = "build/ppmd/1_synth.v"
 odb = "build/ppmd/final.odb"
 gds = "build/ppmd/final.gds"
 
-# Outline fixed at RTL freeze from the 45% utilization rule (specification, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 3727200
-
 # SRAM macros
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"

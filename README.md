@@ -20,7 +20,7 @@ input, listed in `signoff/pending` with its cause. The record of the run is `run
 The RTL in `rtl/` is frozen as of this revision. A later change needs a reason from a report, a
 review or a failing test. The outline, 2,400 x 1,553 um (3,727,200 um2), is derived from the 45%
 utilization rule with the cell area measured on a routed database, in the specification (Floorplan),
-and is a goal on `die_area_um2` in `signoff/ppmd.toml`.
+and is a goal on `die_area_um2` in the locked limits (`signoff/ppmd.limits.toml`).
 
 ## Targets and results
 
