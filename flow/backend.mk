@@ -35,7 +35,7 @@ groute: $(OUT)/9_groute.odb
 
 # Stage 10: detailed route
 $(STAMPS)/route: $(OUT)/9_groute.odb FORCE
-	@$(call STAMP,) flow/detail_route.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
+	@$(call STAMP,) flow/detail_route.tcl flow/reroute.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
 
 $(OUT)/10_route.odb: $(STAMPS)/route
 	INPUT=$(OUT)/9_groute.odb OUTPUT=$@ $(call OPENROAD,10_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/10_route.log
@@ -47,7 +47,7 @@ route: $(OUT)/10_route.odb
 ECO_SETTINGS := HOLD_MARGIN=0.05
 
 $(STAMPS)/eco: $(OUT)/10_route.odb FORCE
-	@$(call STAMP,$(ECO_SETTINGS)) flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
+	@$(call STAMP,$(ECO_SETTINGS)) flow/eco.tcl flow/reroute.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
 
 $(OUT)/11_eco.odb: $(STAMPS)/eco
 	INPUT=$(OUT)/10_route.odb PARASITICS=$(OUT)/parasitics_route $(call OPENROAD,11_extract) flow/extract.tcl 2>&1 | tee $(LOGS)/11_extract.log
@@ -109,9 +109,10 @@ handoff: $(HANDOFF)/done
 # The project's own checks of the final database: floorplan, keep-out, spares and chains, a scan
 # shift through every chain, and the four-state reset check on the final netlist
 checks: $(OUT)/final.odb $(OUT)/final.v
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(REPORTS) $(LOGS)
 	status=0; \
-	$(call OPENROAD_PYTHON,15_check_floorplan) scripts/check_floorplan.py $(OUT)/final.odb --routed 2>&1 | tee $(LOGS)/15_check_floorplan.log || status=1; \
+	$(call OPENROAD_PYTHON,15_check_floorplan) flow/check_floorplan.py $(OUT)/final.odb --routed \
+	    --utilization $(UTILIZATION_RANGE) 2>&1 | tee $(LOGS)/15_check_floorplan.log || status=1; \
 	nice python3 scripts/scan_shift_sim.py $(OUT)/final.odb --work $(OUT)/scan_sim 2>&1 | tee $(LOGS)/15_scan_shift.log || status=1; \
 	XCHECK_BUILD=$(OUT)/xcheck_final nice bash scripts/reset_xcheck.sh --netlist $(OUT)/final.v 2>&1 | tee $(LOGS)/15_reset_xcheck.log || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
 # Detailed route of ppmd
 
 source flow/load.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 load_design $::env(INPUT)
 set_propagated_clock [all_clocks]
@@ -27,28 +28,8 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     }
 }
 
-# Reroute the nets of the markers that the router leaves, from their global routes. Its last
-# iterations keep such markers where a pin sits tight against a rail or a neighbour.
-set block [ord::get_db_block]
-for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-    set nets [dict create]
-    set handle [open $reports/route_drc.rpt]
-    foreach source [regexp -all -inline {net:\S+} [read $handle]] {
-        set name [string range $source 4 end]
-        if {$name ni {VDD VSS}} {
-            dict set nets $name 1
-        }
-    }
-    close $handle
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "detail_route: round $round, [dict size $nets] nets of [drt::detailed_route_num_drvs] markers routed again"
-    detailed_route {*}$route_options
-}
+# Reroute the nets of the markers that the router leaves
+reroute_markers $reports/route_drc.rpt $route_options detail_route
 check_antennas -report_file $reports/route_antennas.rpt
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]

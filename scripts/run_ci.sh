@@ -37,6 +37,9 @@ signoff_step() {
 # Model and generated files
 step model python3 -m pytest -q tests/test_model.py
 
+# Stage stamps by content
+step stamp python3 -m pytest -q tests/stamp
+
 # Unit benches
 step unit_sram bash tests/unit/sram/run.sh
 step unit_ldpc bash tests/unit/ldpc/run.sh
@@ -60,8 +63,7 @@ step reset_xcheck_synth bash scripts/reset_xcheck.sh --netlist build/ppmd/1_synt
 step signoff_early signoff_step build/ci/signoff_early.verdict \
     run signoff/ppmd.toml --early build/ppmd/placed.odb --out build/signoff/ci_early
 
-# Floorplan and scan targets, and the same check failing on a faulty copy
-step floorplan_targets openroad -no_init -python -exit scripts/check_floorplan.py build/ppmd/placed.odb
+# Floorplan, scan and spare check failing on a faulty copy, after make ci-flow ran it on the placed database
 step floorplan_check_fails bash tests/check_floorplan/run.sh build/ppmd/placed.odb
 
 echo "=== summary"

@@ -1,16 +1,19 @@
 # Faults for the floorplan check and the scan shift simulation
 
 import argparse
+import re
 
 import odb
 
 # Calling convention:
-#   openroad -python -exit tests/check_floorplan/perturb.py IN.odb OUT.odb [--shut-gates]
+#   openroad -python -exit tests/check_floorplan/perturb.py IN.odb OUT.odb [--shut-gates | --single-pool]
 parser = argparse.ArgumentParser(prog="perturb.py")
 parser.add_argument("input")
 parser.add_argument("output")
 parser.add_argument("--shut-gates", action="store_true",
                     help="only tie the test enable of every clock gate low")
+parser.add_argument("--single-pool", action="store_true",
+                    help="only reduce the spare pool to one cell of each kind per cluster, without an index")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -46,6 +49,25 @@ if args.shut_gates:
         sce.disconnect()
         sce.connect(low)
     print(f"perturb: {len(gates)} clock gates shut in shift")
+    odb.write_db(db, args.output)
+    raise SystemExit(0)
+
+if args.single_pool:
+    # Keep the first cell of each kind in a cluster under the name spare_NNN_KIND and remove the rest
+    removed = 0
+    renamed = 0
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        match = re.match(r"^(spare_\d+_[a-z0-9]+)_(\d+)$", plain(inst.getName()))
+        if match is None:
+            continue
+        if match.group(2) == "0":
+            inst.rename(match.group(1))
+            renamed += 1
+        else:
+            inst.setDoNotTouch(False)
+            odb.dbInst_destroy(inst)
+            removed += 1
+    print(f"perturb: {renamed} spare cells renamed, {removed} removed")
     odb.write_db(db, args.output)
     raise SystemExit(0)
 

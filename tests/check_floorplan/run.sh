@@ -2,7 +2,8 @@
 # Floorplan check and scan shift simulation on faulty databases
 #
 # Usage: tests/check_floorplan/run.sh [PLACED.odb] [--sim]
-# Each check must fail on a copy of the placed database with known faults.
+# Each check must fail on a copy of the placed database with known faults, and the spare checks must
+# accept a pool of one cell of each kind per cluster.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 database=build/ppmd/placed.odb
@@ -41,14 +42,32 @@ echo 'set_routing_layers -signal met1-met5 -clock met3-met4' >"$work/faulty_sett
 
 # Run the check on it
 echo "run: checking the faulty database"
-openroad -python -exit -no_splash scripts/check_floorplan.py "$work/faulty.odb" \
+openroad -python -exit -no_splash flow/check_floorplan.py "$work/faulty.odb" --placed \
     --flow "$work/faulty_settings.tcl" >"$work/check.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL) ' "$work/check.log"
 [ $status -ne 0 ] && expect yes "check exits with $status" || expect no "check exits with $status"
-for name in macro_channels keepout_cells chain_count spare_distance_xor2 pin_edges routing_layers; do
+for name in macro_placement macro_channels keepout_cells chain_count spare_xor2 pin_edges routing_layers; do
     grep -q "^FAIL $name:" "$work/check.log" && expect yes "$name fails" || expect no "$name fails"
 done
+
+# Reduce the spare pool to one cell of each kind per cluster, named without an index
+echo "run: checking a copy with one spare cell of each kind per cluster"
+if openroad -python -exit -no_splash tests/check_floorplan/perturb.py "$database" "$work/single.odb" \
+        --single-pool >"$work/single.log" 2>&1; then
+    grep '^perturb:' "$work/single.log"
+    openroad -python -exit -no_splash flow/check_floorplan.py "$work/single.odb" --placed >"$work/single_check.log" 2>&1
+    status=$?
+    grep -E '^(PASS|FAIL) spare_' "$work/single_check.log"
+    [ $status -eq 0 ] && expect yes "check exits with $status" || expect no "check exits with $status"
+    for name in spare_names spare_share spare_nand2 spare_nor2 spare_inv spare_mux2 spare_xor2 spare_flop spare_flops \
+            spare_gates; do
+        grep -q "^PASS $name:" "$work/single_check.log" && expect yes "$name passes" || expect no "$name passes"
+    done
+else
+    cat "$work/single.log"
+    expect no "database with one spare cell of each kind built"
+fi
 
 # Shut the clock gates in shift and simulate
 if [ $simulate -eq 1 ]; then

@@ -72,8 +72,12 @@ shows it failing. From a clean checkout it takes about 16 minutes.
 everything from the RTL to the GDS and the hand-off views (`build/ppmd/handoff/`: abstract LEF,
 timing models and parasitics at each corner, netlist and both SDC files), then runs `signoff run
 signoff/ppmd.toml` and the project's own checks of the final database (`make checks`). Each stage
-saves its database and reruns only when the content of its inputs changes. From an empty `build/`
-the whole flow takes about two and a half hours on 8 threads, most of it in detailed routing.
+saves its database and reruns only when its settings or the content of its inputs change, so a build
+folder moved or copied with its file dates (`cp -a`) reruns nothing under its new `OUT`. From an
+empty `build/` the whole flow takes about two and a half hours on 8 threads, most of it in detailed
+routing. A current build folder whose stamps still hold input paths is converted once with
+`python3 flow/stamp.py --adopt build/ppmd`, which rewrites the stamp of every current stage without
+rerunning it and lists the stages that are not current.
 
 ## Tools
 
