@@ -146,3 +146,41 @@ transfer also takes the ready latency above). The minimum reset pulse is four ``
 The first beat accepted after a reset is stored as symbol 0. If the slot source was in the middle of a
 codeword, the rest of that codeword ends as a short codeword at its ``slot_last`` and counts as one
 framing error.
+
+Respin
+------
+
+The respin keeps every port and every base register field. It changes when a codeword stops, which you
+see in ``STATUS``, and adds the decode-failure flag in ``IRQ_STATUS[1]``. The decoding rules are in the
+specification's Respin section.
+
+Registers in the respin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+====== =============== ====== ============ ======================================================
+offset name            access reset        fields
+====== =============== ====== ============ ======================================================
+0x10   ``IRQ_STATUS``  W1C    0x00000000   [0] codeword done; [1] ``FAILED``, decode failure
+0x14   ``IRQ_ENABLE``  RW     0x00000000   [0] enable of codeword done; [1] reserved, reads 0
+====== =============== ====== ============ ======================================================
+
+``IRQ_STATUS[1]`` is set when a codeword finishes with ``STATUS.DECODED`` at 0, that is when it ended
+at its iteration limit and the parity pass found a check that is not satisfied. It is set at the same
+``aclk`` edge as ``IRQ_STATUS[0]`` for that codeword, so it changes together with ``STATUS`` and
+``COUNTS``. It stays set over later codewords, decoded or not, until you write 1 to bit 1 of
+``IRQ_STATUS`` with ``s_axi_wstrb[0]`` high. A write of 1 to one bit leaves the other bit as it is, so
+writing 0x3 clears both. If a codeword fails in the same ``aclk`` cycle as a write that clears bit 1,
+the bit stays set. A read of ``IRQ_STATUS`` accepted at the edge of the set returns the bit from before
+it, as for bit 0. A reset clears it.
+
+``irq`` is high while ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]`` are both set, or while ``IRQ_STATUS[1]``
+is set, whatever ``IRQ_ENABLE`` holds. It follows a change of any of these one ``aclk`` cycle later.
+A failed codeword therefore raises ``irq`` even with ``IRQ_ENABLE`` at 0, and ``irq`` stays high after
+you clear bit 0 until you clear bit 1 too.
+
+``STATUS`` in the respin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A codeword whose syndrome is zero after global iteration 1 or 2 no longer stops there. With a limit
+of 3 or more, ``ITERS`` of such a codeword is 3 or more. With a limit of 1 or 2, ``ITERS`` equals the
+limit, and ``DECODED`` is the parity pass's result. Every other field keeps its meaning.
