@@ -21,10 +21,11 @@ $(OUT)/8_cts.odb: $(STAMPS)/cts
 cts: $(OUT)/8_cts.odb
 
 # Stage 9: global route, repair on its parasitics in both modes, antennas
-GRT_SETTINGS := LAYER_ADJUSTMENTS='met1 0.4 met2 0.2 met3 0.1 met4 0.05' SETUP_MARGIN=0.0 HOLD_MARGIN=0.05
+GRT_SETTINGS := LAYER_ADJUSTMENTS='met1 0.4 met2 0.2 met3 0.1 met4 0.05' SETUP_MARGIN=0.0 HOLD_MARGIN=0.05 \
+    REPAIR_DESIGN_ARGS='-slew_margin 30 -cap_margin 20 -max_wire_length 600'
 
 $(STAMPS)/groute: $(OUT)/8_cts.odb FORCE
-	@$(call STAMP,$(GRT_SETTINGS)) flow/global_route.tcl flow/shift_hold.tcl flow/stage_report.tcl flow/load.tcl \
+	@$(call STAMP,$(GRT_SETTINGS)) flow/global_route.tcl flow/antenna.tcl flow/shift_hold.tcl flow/stage_report.tcl flow/load.tcl \
 	    $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_LIBS) $<
 
 $(OUT)/9_groute.odb: $(STAMPS)/groute
@@ -35,7 +36,7 @@ groute: $(OUT)/9_groute.odb
 
 # Stage 10: detailed route
 $(STAMPS)/route: $(OUT)/9_groute.odb FORCE
-	@$(call STAMP,) flow/detail_route.tcl flow/reroute.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
+	@$(call STAMP,) flow/detail_route.tcl flow/antenna.tcl flow/reroute.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
 
 $(OUT)/10_route.odb: $(STAMPS)/route
 	INPUT=$(OUT)/9_groute.odb OUTPUT=$@ $(call OPENROAD,10_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/10_route.log
@@ -44,10 +45,10 @@ route: $(OUT)/10_route.odb
 
 # ECO round on the routed database, timed on its own extraction: SRAM inputs buffered where their nets
 # break an antenna rule, hold repaired, and the changes routed
-ECO_SETTINGS := HOLD_MARGIN=0.05
+ECO_SETTINGS := HOLD_MARGIN=0.05 REPAIR_DESIGN_ARGS=''
 
 $(STAMPS)/eco: $(OUT)/10_route.odb FORCE
-	@$(call STAMP,$(ECO_SETTINGS)) flow/eco.tcl flow/reroute.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
+	@$(call STAMP,$(ECO_SETTINGS)) flow/eco.tcl flow/antenna.tcl flow/reroute.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
 
 $(OUT)/11_eco.odb: $(STAMPS)/eco
 	INPUT=$(OUT)/10_route.odb PARASITICS=$(OUT)/parasitics_route $(call OPENROAD,11_extract) flow/extract.tcl 2>&1 | tee $(LOGS)/11_extract.log
@@ -90,7 +91,7 @@ snapshot: $(REPORTS)/final_layout.png
 
 # Hand-off views: abstract, timing model and parasitics of each corner, netlist and constraints
 $(STAMPS)/handoff: $(OUT)/final.odb $(OUT)/final.v FORCE
-	@$(call STAMP,$(CORNERS)) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_LEFS) $(MACRO_LIBS) $(OUT)/final.odb $(OUT)/final.v
+	@$(call STAMP,$(CORNERS)) flow/handoff.tcl flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_LEFS) $(MACRO_LIBS) $(OUT)/final.odb $(OUT)/final.v
 
 $(HANDOFF)/done: $(STAMPS)/handoff
 	@mkdir -p $(HANDOFF)
@@ -100,8 +101,10 @@ $(HANDOFF)/done: $(STAMPS)/handoff
 	    abstract=0; \
 	done
 	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
-	cp $(SDC_FUNC) $(HANDOFF)/$(DESIGN).sdc
-	cp $(SDC_SHIFT) $(HANDOFF)/$(DESIGN)_shift.sdc
+	SDC=$(SDC_FUNC) HANDOFF=$(HANDOFF) INPUT=$(OUT)/final.odb OUTPUT=$(HANDOFF)/$(DESIGN).sdc \
+	    $(call OPENROAD,14_handoff_sdc_func) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_sdc_func.log
+	SDC=$(SDC_SHIFT) HANDOFF=$(HANDOFF) INPUT=$(OUT)/final.odb OUTPUT=$(HANDOFF)/$(DESIGN)_shift.sdc \
+	    $(call OPENROAD,14_handoff_sdc_shift) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_sdc_shift.log
 	touch $@
 
 handoff: $(HANDOFF)/done

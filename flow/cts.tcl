@@ -208,19 +208,81 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "cts: $count branches of the tree split in round $round"
 }
 
-# Give each clock pin that is still over the limit a buffer of its own beside it. These are mostly
-# spare flops, which the tree builder groups over several hundred microns.
-set count 0
-dict for {key pins} [slow_clock_pins] {
-    lassign $key name kind
-    if {$kind eq "register"} {
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name clock_pin_buffer_[incr count] -net_name clock_pin_$count
+# Move each register clock pin that is still over the limit to the leaf net of the nearest ungated
+# flop of its own tree. These are mostly spare flops, which the tree builder groups over several
+# hundred microns. A buffer of their own, as before, clocked them 0.25 ns after their neighbours at
+# the slow corner, and their scan inputs then took 191 hold buffers.
+set leaf_flops {}
+foreach clock {clk aclk} {
+    foreach net [tree_nets [$block findNet $clock]] {
+        foreach sink [$net getITerms] {
+            set inst [$sink getInst]
+            if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]]} {
+                lassign [$sink getAvgXY] ok x y
+                lappend leaf_flops [list $net $x $y]
+            }
         }
     }
+}
+set moved 0
+set count 0
+set emptied {}
+set alone {}
+dict for {key pins} [slow_clock_pins] {
+    lassign $key name kind
+    if {$kind ne "register"} {
+        continue
+    }
+    set old [$block findNet $name]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set best ""
+        set best_distance [expr {60 * $dbu}]
+        foreach flop $leaf_flops {
+            lassign $flop net x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$net ne $old && $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        } else {
+            lappend alone [list $pin $pin_x $pin_y]
+        }
+    }
+    lappend emptied $old
+}
+
+# Remove the leaf buffers that the moves left without a load
+set removed 0
+foreach net [lsort -unique $emptied] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads == 0 && $driver ne "NULL" && [regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "cts: $moved clock pins moved to a neighbour's leaf net, $removed leaf buffers left empty and removed"
+
+# Give the pins with no such neighbour a buffer of their own beside them
+estimate_parasitics -placement
+foreach entry $alone {
+    lassign $entry pin pin_x pin_y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clock_pin_buffer_[incr count] -net_name clock_pin_$count
 }
 puts "cts: $count clock pins given a buffer of their own"
 global_connect
@@ -235,6 +297,50 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Take delay stages off the root of the ungated register tree while its flops are clocked more than
+# 0.2 ns (about half a stage) after the mean of clk at the slow corner. The tree builder balances it
+# against the gated branches coarsely: 0.53 ns late at the slow corner and 0.27 ns at the fast one,
+# the ungated flops took most of the 536 hold buffers, 201 of them on spare flops' scan inputs.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_register_arrival {root} {
+    set total 0.0
+    set count 0
+    foreach net [tree_nets $root] {
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} {
+                set total [expr {$total + [get_property [sta::find_pin [[$sink getInst] getName]/CLK] arrival_max_rise]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+set register_root [$block findNet clk_regs]
+set trimmed 0
+while {$register_root ne "NULL"} {
+    set late [expr {[mean_register_arrival $register_root] - [mean_clock_arrival clk ss_100C_1v60]}]
+    puts [format "cts: ungated register tree %.3f ns after the mean of clk at ss_100C_1v60, %d delay stages taken off" $late $trimmed]
+    set stage [[[[[$register_root getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
+    if {$late < 0.2 || $stage eq "NULL" || ![string match delaybuf_* [[$stage getInst] getName]]} {
+        break
+    }
+    set buffer [$stage getInst]
+    set feed [[$buffer findITerm A] getNet]
+    set fed [[$buffer findITerm X] getNet]
+    foreach iterm [$fed getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $feed
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $fed
+    incr trimmed
+    estimate_parasitics -placement
+}
 
 # Delay aclk ahead of its tree's root buffer to the mean arrival of clk. Paths between the two are
 # timed as synchronous, and the small tree would otherwise clock the register file about 2 ns ahead

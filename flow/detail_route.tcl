@@ -1,6 +1,7 @@
 # Detailed route of ppmd
 
 source flow/load.tcl
+source flow/antenna.tcl
 source flow/reroute.tcl
 set ::clock_tree_built 1
 load_design $::env(INPUT)
@@ -20,7 +21,7 @@ detailed_route {*}$route_options
 # with GRT-0183 on an untouched net; the diodes placed by then are routed, and the stage goes on
 # with the antennas reported below.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]
+    set stopped [catch {repair_antennas_open sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]
     detailed_route {*}$route_options
     if {$stopped} {
         puts "detail_route: antenna repair stopped in round $round: $message"

@@ -1,6 +1,8 @@
 # ECO round on the routed ppmd
 
 source flow/load.tcl
+source flow/antenna.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 load_design $::env(INPUT)
 set_propagated_clock [all_clocks]
@@ -10,16 +12,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
-
-# Keep new cells out of the gaps between macros while the ECO lasts. Their rows have no taps, and
-# the soft blockages that kept placement out do not bind the legalizer.
-set gap_blockages {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend gap_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
 
 # Time on the parasitics extracted from the routed database
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
@@ -102,9 +94,13 @@ foreach name [dict keys $antenna_nets] {
 }
 puts "eco: $buffered SRAM inputs buffered for antennas"
 
-# Repair hold, then legalize the new cells. Slew and setup repair are left out: with no parasitics
-# for the nets they create, the repair in the first ECO trial left longer nets than it mended.
+# Repair hold, and slew where the stage's settings ask for it, inside an incremental global route,
+# so that the nets the repair creates are routed and timed on their routes. Setup repair is left
+# out, since the routed database meets setup with a margin.
 global_route -start_incremental
+if {$::env(REPAIR_DESIGN_ARGS) ne ""} {
+    repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 foreach inst [$block getInsts] {
@@ -142,46 +138,18 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [dict size $touched] nets rerouted"
 
-# Reroute the nets of the markers left by the router from their global routes. Its stubborn-tile
-# iterations kept a few dozen markers around the new cells in the trial ECOs.
-proc reroute_markers {options} {
-    set block [ord::get_db_block]
-    for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-        set nets [dict create]
-        set handle [open $::reports/eco_route_drc.rpt]
-        foreach source [regexp -all -inline {net:\S+} [read $handle]] {
-            set name [string range $source 4 end]
-            if {$name ni {VDD VSS}} {
-                dict set nets $name 1
-            }
-        }
-        close $handle
-        foreach name [dict keys $nets] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "eco: round $round, [dict size $nets] nets of [drt::detailed_route_num_drvs] markers routed again"
-        detailed_route {*}$options
-    }
-}
-
 # Route the changes, then repair the antennas that the new routes broke
 set route_options [list -verbose 1 -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20]
 detailed_route {*}$route_options
-reroute_markers $route_options
+reroute_markers $reports/eco_route_drc.rpt $route_options eco
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas_open sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$route_options
-    reroute_markers $route_options
+    reroute_markers $reports/eco_route_drc.rpt $route_options eco
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
-foreach blockage $gap_blockages {
-    odb::dbBlockage_destroy $blockage
-}
 write_db $::env(OUTPUT)
 
 puts [format "eco: setup slack %.3f ns and hold slack %.3f ns before the round" $setup_before $hold_before]

@@ -215,5 +215,27 @@ if unplaced:
 tcl(f"tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 "
     f"-halo_width_x {halo} -halo_width_y {halo}")
 
+# Give every row without a tap one at its middle. The checkerboard leaves every other row of the
+# 20 um strips in the gaps and moats bare, and repeaters and spares must be placeable there.
+tap_master = block.getDataBase().findMaster("sky130_fd_sc_hd__tapvpwrvgnd_1")
+tapped = {}
+for inst in block.getInsts():
+    if inst.getMaster() == tap_master:
+        x, y = inst.getLocation()
+        tapped.setdefault(y, []).append(x)
+added = 0
+for row in block.getRows():
+    bounds = row.getBBox()
+    if any(bounds.xMin() <= x < bounds.xMax() for x in tapped.get(bounds.yMin(), [])):
+        continue
+    site = row.getSite().getWidth()
+    x = bounds.xMin() + ((bounds.xMax() - bounds.xMin() - tap_master.getWidth()) // 2 // site) * site
+    tap = odb.dbInst_create(block, tap_master, f"TAP_ROW_{added}")
+    tap.setOrient(row.getOrient())
+    tap.setLocation(x, bounds.yMin())
+    tap.setPlacementStatus("FIRM")
+    added += 1
+print(f"floorplan: {added} taps added to rows that had none")
+
 design.writeDb(env["OUTPUT"])
 print(f"floorplan: wrote {env['OUTPUT']}")

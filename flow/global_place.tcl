@@ -70,6 +70,9 @@ foreach macro [$block getInsts] {
         if {![string match dout1* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
             continue
         }
+        # Keep repair off the read data net. With a capacitance margin it rebuffered some of them
+        # away from the flop beside the pin, and left the SRAM output with twice its load limit.
+        $net setDoNotTouch 1
         foreach load [$net getITerms] {
             if {[[$load getMTerm] getName] ne "D"} {
                 continue
@@ -92,12 +95,62 @@ foreach flop $capture_flops {
     $flop setPlacementStatus PLACED
 }
 
+# Buffer each SRAM input just beyond the halo, beside its pin. Write data and addresses of port 0
+# reach pins that face the die edge, around the macro, and without a repeater at the pin such wires
+# came out of routing over the slew limit and loaded with up to 114 antenna diodes. The short net to
+# the pin is kept from rebuffering, so that repair keeps the repeater there.
+set pin_buffers 0
+set margin [expr {$halo + 3 * $dbu}]
+set core [$block getCoreArea]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    set sta_pins [dict create]
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        dict set sta_pins [get_property $pin lib_pin_name] $pin
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        set pin_name [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [string match clk* $pin_name]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [$pin_box xCenter]
+        set y [$pin_box yCenter]
+        if {$y - [$box yMin] < 2 * $dbu} {
+            set y [expr {[$box yMin] - $margin}]
+        } elseif {[$box yMax] - $y < 2 * $dbu} {
+            set y [expr {[$box yMax] + $margin}]
+        } elseif {$x - [$box xMin] < 2 * $dbu} {
+            set x [expr {[$box xMin] - $margin}]
+        } else {
+            set x [expr {[$box xMax] + $margin}]
+        }
+        set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - 4 * $dbu)}]
+        set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - 4 * $dbu)}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [dict get $sta_pins $pin_name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_input_buffer_$pin_buffers -net_name sram_input_$pin_buffers
+        [$iterm getNet] setDoNotTouch 1
+        incr pin_buffers
+    }
+}
+puts "global_place: $pin_buffers SRAM inputs buffered beside their pins"
+
 # Buffer the ports
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
-# Repair slew, capacitance and fanout, then setup
-repair_design -slew_margin 10 -cap_margin 10
+# Repair slew, capacitance and fanout, then setup. Repeaters go at most 600 um apart, since at the
+# slow corner a buf_12 over 1.1 mm of routed wire missed the 0.5 ns slew limit.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
 repair_timing -setup -repair_tns 100
 
 # Connect the supplies of every new cell

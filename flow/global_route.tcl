@@ -1,6 +1,7 @@
 # Global route of ppmd
 
 source flow/load.tcl
+source flow/antenna.tcl
 source flow/stage_report.tcl
 set ::clock_tree_built 1
 load_design $::env(INPUT)
@@ -27,9 +28,11 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
 }
 puts "global_route: overflow $overflow"
 
-# Repair slew and capacitance on the routed estimates, then legalize and reroute what moved
+# Repair slew and capacitance on the routed estimates, then legalize and reroute what moved. The
+# margins cover what the detailed routes add over the estimate: extracted wire capacitance came out
+# up to 26% above it on straight nets, and detours and late diodes add more.
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -43,13 +46,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
 # Protect gates on long nets with diodes, the SRAM inputs too
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas_open sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 
 # Repair again what the antenna repair and the last reroute changed. Nets at the crowded west edge
 # can come back from them with detours of 2 mm.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -53,5 +53,38 @@ report_worst_slack -min
 write_timing_model -library_name ppmd_$corner -cell_name ppmd $views/ppmd_$corner.lib
 if {$::env(ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $views/ppmd.lef
+
+    # Open the keep-out in the obstructions. The abstract blocks the whole outline on every layer,
+    # and the chip places its PLL in that corner.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set keepout ""
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set keepout $box
+        }
+    }
+    if {$keepout eq ""} {
+        error "handoff: no keep-out blockage at the northeast corner"
+    }
+    set um [lmap value [list [$die xMax] [$die yMax] [$keepout xMin] [$keepout yMin]] {
+        string trimright [string trimright [format %.3f [expr {double($value) / $dbu}]] 0] .
+    }]
+    lassign $um width height keepout_x keepout_y
+    set handle [open $views/ppmd.lef]
+    set text [read $handle]
+    close $handle
+    set whole "RECT  0 0 $width $height ;"
+    set opened [regsub -all -- [string map {. \\.} $whole] $text \
+        "RECT  0 0 $width $keepout_y ;\n     RECT  0 $keepout_y $keepout_x $height ;" text]
+    if {$opened == 0} {
+        error "handoff: no obstruction of the whole outline in the abstract"
+    }
+    set handle [open $views/ppmd.lef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "handoff: keep-out opened in $opened obstructions of the abstract"
 }
 puts "handoff: views of $corner written to $views"

@@ -1,6 +1,7 @@
 # Spare cell clusters
 
 import argparse
+import heapq
 import math
 import os
 import re
@@ -14,21 +15,21 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_stitch  # noqa: E402
 
 # Calling convention:
-#   openroad -python -exit flow/spares.py IN.odb OUT.odb [--share 0.036] [--goal 50] [options]
+#   openroad -python -exit flow/spares.py IN.odb OUT.odb [--share 0.034] [--goal 53] [options]
 # IN.odb and OUT.odb default to $INPUT and $OUTPUT.
 parser = argparse.ArgumentParser(prog="spares.py")
 parser.add_argument("input", nargs="?", default=os.environ.get("INPUT"))
 parser.add_argument("output", nargs="?", default=os.environ.get("OUTPUT"))
-parser.add_argument("--share", type=float, default=0.036,
-                    help="spare gates and flops as a share of the standard-cell area")
-parser.add_argument("--goal", type=float, default=50.0,
+parser.add_argument("--share", type=float, default=0.034,
+                    help="spare gates and flops as a share of the standard-cell area at this stage")
+parser.add_argument("--goal", type=float, default=53.0,
                     help="largest distance in um from the logic area to a cluster centre")
 parser.add_argument("--halo", type=float, default=20.0, help="macro halo in um where the database has none")
 parser.add_argument("--keepout", type=float, default=200.0, help="side of the northeast keep-out in um")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--register-clock", default="aclk")
 parser.add_argument("--register-clusters", type=int, default=2,
-                    help="fewest clusters whose flop is on the register clock")
+                    help="clusters added beside the register file with their flop on the register clock")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--resolution", type=float, default=2.0, help="raster step in um")
 args = parser.parse_args()
@@ -43,8 +44,7 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 PREFIX = "sky130_fd_sc_hd__"
-CLUSTER = [("nand2_0", "nand2_1"), ("nand2_1", "nand2_1"), ("nor2_0", "nor2_1"), ("nor2_1", "nor2_1"),
-           ("inv_0", "inv_1"), ("inv_1", "inv_1"), ("mux2", "mux2_1"), ("xor2", "xor2_1"),
+CLUSTER = [("nand2", "nand2_1"), ("nor2", "nor2_1"), ("inv", "inv_1"), ("mux2", "mux2_1"), ("xor2", "xor2_1"),
            ("flop", "sdfrtp_1")]
 TIE_MASTER = "conb_1"
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
@@ -141,76 +141,57 @@ def nearest(targets, sample):
     return numpy.sqrt(best)
 
 
-def spread(pitch):
-    """Cluster centres on a triangular grid, pulled into the logic area, then filled where coverage lacks."""
-    x0, y0 = points[:, 0].min(), points[:, 1].min()
-    x1, y1 = points[:, 0].max(), points[:, 1].max()
-    rise = pitch * math.sqrt(3) / 2
-    reach = int(pitch / 2 / step)
-    centres = []
-    for line_number, gy in enumerate(numpy.arange(y0 + rise / 2, y1 + rise / 2, rise)):
-        shift = pitch / 2 if line_number % 2 else 0
-        for gx in numpy.arange(x0 + pitch / 4 + shift, x1 + pitch / 2, pitch):
-            column = int((gx - die.xMin() / dbu) / step)
-            line = int((gy - die.yMin() / dbu) / step)
-            low_line, low_column = max(line - reach, 0), max(column - reach, 0)
-            window = logic[low_line:line + reach + 1, low_column:column + reach + 1]
-            found_lines, found_columns = numpy.nonzero(window)
-            if len(found_lines) == 0:
-                continue
-            found_lines = found_lines + low_line
-            found_columns = found_columns + low_column
-            choice = ((found_lines - line) ** 2 + (found_columns - column) ** 2).argmin()
-            centres.append((die.xMin() / dbu + (found_columns[choice] + 0.5) * step,
-                            die.yMin() / dbu + (found_lines[choice] + 0.5) * step))
-    centres = numpy.array(centres)
+def cover(radius):
+    """Greedy cover of the logic area: cluster centres on a 10 um sample of it, each taken where it
+    reaches the most points that no centre reaches yet, until every point is within the radius."""
+    thin = max(1, int(round(4.0 / step)))
+    targets = points[(lines_index % thin == 0) & (columns_index % thin == 0)]
+    _, first = numpy.unique(numpy.floor(points / 10.0), axis=0, return_index=True)
+    candidates = points[first]
 
-    # Add a cluster at the farthest point until the goal holds
-    distance = nearest(centres, points)
-    added = []
-    while distance.max() > args.goal:
-        worst = points[distance.argmax()]
-        added.append(worst)
-        distance = numpy.minimum(distance, numpy.hypot(points[:, 0] - worst[0], points[:, 1] - worst[1]))
-    if added:
-        centres = numpy.vstack([centres, added])
+    # Targets within reach of each candidate, by buckets of the radius
+    size = radius
+    buckets = {}
+    for index, (x, y) in enumerate(targets):
+        buckets.setdefault((int(x // size), int(y // size)), []).append(index)
+    buckets = {key: numpy.array(value) for key, value in buckets.items()}
+    reach = []
+    for x, y in candidates:
+        near = [buckets[(int(x // size) + dx, int(y // size) + dy)]
+                for dx in (-1, 0, 1) for dy in (-1, 0, 1) if (int(x // size) + dx, int(y // size) + dy) in buckets]
+        near = numpy.concatenate(near)
+        inside = numpy.hypot(targets[near, 0] - x, targets[near, 1] - y) <= radius
+        reach.append(near[inside])
 
-    # Drop clusters that others already cover, while the pool stays large enough
-    owner = numpy.zeros(len(points), dtype=int)
-    best = numpy.full(len(points), numpy.inf)
-    for index, (x, y) in enumerate(centres):
-        distance = (points[:, 0] - x) ** 2 + (points[:, 1] - y) ** 2
-        closer = distance < best
-        best[closer] = distance[closer]
-        owner[closer] = index
-    keep = numpy.ones(len(centres), dtype=bool)
-    for index in numpy.argsort(numpy.bincount(owner, minlength=len(centres))):
-        if keep.sum() <= needed:
-            break
-        mine = numpy.nonzero(owner == index)[0]
-        others = numpy.nonzero(keep)[0]
-        others = others[others != index]
-        if len(mine) == 0:
-            keep[index] = False
+    # Lazy greedy: a candidate's gain only falls as others are taken
+    uncovered = numpy.ones(len(targets), dtype=bool)
+    heap = [(-len(found), index) for index, found in enumerate(reach)]
+    heapq.heapify(heap)
+    chosen = []
+    while uncovered.any() and heap:
+        gain, index = heapq.heappop(heap)
+        fresh = int(uncovered[reach[index]].sum())
+        if fresh == 0:
             continue
-        delta = points[mine][:, None, :] - centres[others][None, :, :]
-        distance = (delta ** 2).sum(axis=2)
-        if numpy.sqrt(distance.min(axis=1)).max() <= args.goal:
-            keep[index] = False
-            owner[mine] = others[distance.argmin(axis=1)]
-    centres = centres[keep]
+        if heap and fresh < -heap[0][0]:
+            heapq.heappush(heap, (-fresh, index))
+            continue
+        chosen.append(candidates[index])
+        uncovered[reach[index]] = False
+    centres = numpy.array(chosen)
     return centres, nearest(centres, points).max()
 
 
-# Spread the pool, closer while it is short of its share
-pitch = min(math.sqrt(2 * logic_area / (math.sqrt(3) * needed)), 0.95 * math.sqrt(3) * args.goal)
+# Cover the logic area within the goal, then with a shorter reach while the pool is short of its share
+radius = args.goal
 while True:
-    centres, worst = spread(pitch)
-    if len(centres) >= needed:
+    centres, worst = cover(radius)
+    if len(centres) >= needed or radius < 20.0:
         break
-    pitch *= 0.97
-print(f"spares: {len(centres)} clusters at a pitch of {pitch:.1f} um, "
-      f"{worst:.1f} um from the logic area to the nearest centre")
+    radius *= 0.97
+print(f"spares: {len(centres)} clusters cover the logic area within {radius:.1f} um, "
+      f"worst {worst:.1f} um from the logic area to the nearest centre")
+
 
 # Choose each flop's clock from the nearest functional flop
 clock_nets = {}
@@ -240,22 +221,28 @@ flop_clocks = numpy.array(flop_clocks)
 register = flop_places[flop_clocks == args.register_clock]
 if len(register) == 0:
     sys.exit(f"spares: no flop on {args.register_clock}")
-clocks = []
+# Every lattice flop runs on the core clock, so that each spot has one within reach. A few clusters
+# beside the register file get the register clock, for changes there.
+order = ((register - register.mean(axis=0)) ** 2).sum(axis=1).argsort()
+extra = []
+for index in order:
+    if len(extra) == args.register_clusters:
+        break
+    if all(numpy.hypot(*(register[index] - chosen)) >= 15.0 for chosen in extra):
+        extra.append(register[index])
+centres = numpy.vstack([centres, extra])
+clocks = numpy.array([args.clock] * (len(centres) - len(extra)) + [args.register_clock] * len(extra))
+
+# Take the scan enable from the nearest flop's branch of its buffer tree, if it has one
 enables = []
 enabled = numpy.array([net is not None for net in flop_enables])
 for centre in centres:
-    distance = ((flop_places - centre) ** 2).sum(axis=1)
-    clocks.append(flop_clocks[distance.argmin()])
     if enabled.any():
+        distance = ((flop_places - centre) ** 2).sum(axis=1)
         distance[~enabled] = numpy.inf
         enables.append(flop_enables[int(distance.argmin())])
     else:
         enables.append(scan_stitch.root_net(scan_enable))
-clocks = numpy.array(clocks)
-if (clocks == args.register_clock).sum() < args.register_clusters:
-    distance = ((centres - register.mean(axis=0)) ** 2).sum(axis=1)
-    for index in distance.argsort()[:args.register_clusters]:
-        clocks[index] = args.register_clock
 
 # Find the supplies and rows
 supplies = scan_stitch.supply_nets(block)
@@ -277,7 +264,7 @@ def rows_near(x, y, width, count):
 
 # Build and place the clusters
 # The tie cell keeps a free site on either side, since conb_1 beside some cells breaks npc.2.
-layout = [["flop", "tie"], ["nand2_0", "nand2_1", "nor2_0", "nor2_1"], ["inv_0", "inv_1", "mux2", "xor2"]]
+layout = [["flop"], ["tie", "nand2", "nor2", "inv", "mux2", "xor2"]]
 kinds = dict(CLUSTER + [("tie", TIE_MASTER)])
 spare_area = 0.0
 register_count = 0
@@ -310,7 +297,6 @@ for index, (centre, clock, enable) in enumerate(zip(centres, clocks, enables)):
     flop.findITerm("D").connect(low)
     flop.findITerm("RESET_B").connect(high)
     flop.findITerm("CLK").connect(clock_nets[str(clock)])
-    # Take the scan enable from the nearest flop's branch of its buffer tree, if it has one
     flop.findITerm("SCE").connect(enable)
     flop.findITerm("Q").connect(q_net)
     flop.findITerm("SCD").connect(q_net)
@@ -322,7 +308,7 @@ for index, (centre, clock, enable) in enumerate(zip(centres, clocks, enables)):
     if str(clock) == args.register_clock:
         register_count += 1
 
-    # Place the cells in three rows around the centre
+    # Place the cells in two rows around the centre
     x, y = centre[0] * dbu, centre[1] * dbu
     widths = [sum(instances[role].getMaster().getWidth() for role in line) + 2 * site_width * ("tie" in line)
               for line in layout]
@@ -347,8 +333,10 @@ print(f"spares: {len(centres)} clusters, {register_count} with the flop on {args
 kinds_placed = {}
 for role, cell in CLUSTER:
     for index in range(len(centres)):
+        if role == "flop" and clocks[index] != args.clock:
+            continue
         x, y = scan_stitch.centre(block.findInst(f"spare_{index:03d}_{role}"))
-        kinds_placed.setdefault(role.split("_")[0], []).append((x / dbu, y / dbu))
+        kinds_placed.setdefault(role, []).append((x / dbu, y / dbu))
 for kind, placed in kinds_placed.items():
     distance = nearest(numpy.array(placed), points).max()
     print(f"spares: {kind:5s} at most {distance:.1f} um from any point of the logic area (before legalization)")
