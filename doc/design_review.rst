@@ -155,3 +155,118 @@ and per-buffer scale were added.
      - minor
      - Stated as zero to four. The ``aclk`` domain never releases first, and the ports wait for both.
      - bench run ``resets``
+
+Respin
+------
+
+The two changes of the respin were read against the Respin sections of the specification and the
+interface and against the spare pool, before either revision was signed off. The patched RTL passed
+every run of the respin bench in both copies (Change 1 alone, and the respin). The following cases
+were worked through the patches and found correct, so they have no row:
+
+* a zero syndrome after iteration 1 at limits 1, 2 and 3, and after iteration 2 at limit 2;
+* a codeword that the last LDPC iteration corrects, which the parity pass reports decoded and which
+  sets no failure flag;
+* a limit written as 0 or 15, which the register clamps to 1 and 10, so the controller never holds 0
+  or a value above 10;
+* a clear of ``IRQ_STATUS[1]`` one ``aclk`` edge before, at and after the set, where the set wins at
+  the same edge;
+* reset during decoding, from 300 ``aclk`` edges before the set to one ``clk`` cycle after it;
+* a finish at either ``clk`` edge of an ``aclk`` period, where ``done_event`` is high at exactly one
+  ``aclk`` edge and ``status_decoded`` already holds the finished codeword's flag.
+
+Change 1 takes 4 spare gates and no flop. Change 2 takes 16 gates and one ``aclk`` spare flop on the
+routed base (build ``base_s2``), and 14 gates on the placed database of the current flow, so both
+changes stay under the limit of 30. These counts and the distances and slews below come from both
+change scripts run without writing, on the routed base and on the current flow's clock tree database,
+whose pool has one gate of each kind per cluster. The slews are estimates at ss_100C_1v60 from
+placement parasitics, not sign-off figures. Sign-off of the two revisions had not run when this review
+was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - Change 2 drives long nets from spares of size 1. Each gate is taken nearest to the centroid of
+       the registers that feed it, so the gates that feed the flag sit by those registers and drive
+       the whole way to the flag's flop, 58 um away on the routed base and 89 um on the current pool.
+       Estimated slews on the routed base are 1.45 ns (``failure_clear``, a NOR2) and 0.80 ns
+       (``failure_event``). On the current pool they are 1.01 ns (``failure_event``), 0.74 ns
+       (``failure_clear``) and 0.56 ns (``rdata_1_next``, an XOR2), and Change 1's ``converged_n``, a
+       NAND2 driving five controller pins, reaches 0.57 ns. The limit is 0.5 ns. At ss a NOR2 or XOR2
+       of size 1 reaches 0.5 ns at about 16 fF or 13 fF, which is 60 to 100 um of wire.
+     - major
+     - Take the flop first and place each gate along its path, by the centroid of its inputs and its
+       loads. Let a MUX2 or an inverter drive any hop longer than about 60 um. Estimate each new net's
+       slew in the change script before routing and stop above the limit.
+     - nothing yet; the electrical check of each revision's sign-off will see it
+   * - U2
+     - The current spare script places two ``aclk`` spare flops, both near the middle of the register
+       file (y of about 1,000 um), while the register file runs from y = 687 to 1,236 um along the east
+       edge and ``irq_status`` sits at y = 880 um. The routed base had eight, from y = 700 to 1,340 um.
+       The Change 2 flag then lands 89 um from its logic, which makes the longest nets of U1. No cell can
+       be added once the base ships, so the pool must be right in the base.
+     - major
+     - Spread the ``aclk`` clusters along the register file, about one for every 120 um of its height,
+       with one beside ``irq_status`` and ``irq``.
+     - nothing yet; the floorplan check asks for a spare flop on ``aclk`` but not for its distance
+   * - U3
+     - The Change 1 database of an earlier run fails the layout XOR through li1: one li1 sliver of
+       5 x 40 nm at (2244.19, 847.16) um, the li1 square of a new mcon via on the output of
+       ``spare_227_nand2_1``, which reaches past the cell's li1 pin.
+     - major
+     - The change scripts now compare the li1 square of every added or removed via with the li1 of
+       the cells and vias there, and route such a net again with a met1 blockage at that via. That
+       check flags exactly this via on the earlier database. In a rerun the via came back at the same
+       point in the second round, and each routing round now runs in a fresh session, so that the
+       router reads the blockage. No finished run has yet passed the XOR.
+     - layout XOR of each revision against the base (``make signoff-respin``); the change scripts'
+       own li1 check, which fails the run
+   * - U4
+     - An earlier Change 2 run ended with one antenna violation left on ``eco2_failure_keep``, a net
+       from a spare 51 um from its logic into the select pin of the flag's MUX2: a met2 side-area ratio
+       of 556 against 400. No diode can be added in a metal-only change. The current script routes such
+       a net again on met1 and met2 alone, which keeps the long wire on met2, and no finished run has
+       yet shown that this clears a met2 violation.
+     - major
+     - Keep the hops short (U1). Where a long hop stays, end it with a jump to the next layer beside the
+       gate input, which adds no cell.
+     - the change scripts' own antenna count, which fails the run; the antenna check of each
+       revision's sign-off
+   * - U5
+     - The specification (Scan and spare cells) still gives clusters of two NAND2, two NOR2 and two
+       inverters, 403 clusters and 5.3% of the cell area, and the README and the pending list give 418
+       clusters and 4.96%, while the current spare script places one gate of each kind per cluster
+       (419 clusters, 4.63% in the current placement run). The specification's Respin table counts 15
+       gates for Change 2 on shared nets, of which the IRQ_STATUS write decode without its data bit
+       does not exist as one net in the routed base. The script takes 16 there, and 14 on the current
+       pool.
+     - minor
+     - Give the pool and the gate counts from the runs of the base that ships, and take the table's
+       counts from the change reports.
+     - floorplan check on the final database (share and distance of each kind); the change reports
+   * - U6
+     - No bench codeword reaches limit 2 with a zero syndrome after iteration 1, one of the
+       specification's cases in the Respin table: the ``limits`` set's early codewords at limit 2 both
+       converge in iteration 2. Six such codewords at limit 2, and six at limit 3, were run through the
+       respin bench in a review build. They passed on the respin RTL and failed on the base RTL.
+     - minor
+     - Let the ``limits`` set ask for a codeword at limit 2 whose first zero syndrome is in iteration 1.
+     - model test ``test_convergence_below_earliest_stop_ends_at_limit`` (limit 2); in the bench,
+       nothing yet
+   * - U7
+     - The interface states that a read of ``IRQ_STATUS`` accepted at the edge of the set returns bit 1
+       from before the set, but no bench run reads at that edge: ``test=limits`` reads only after each
+       finish. A simulation of the patched register file alone, with 15 sets at both ``clk`` edges of an
+       ``aclk`` period and a read of ``IRQ_STATUS`` accepted at the edge of the set in 10 of them,
+       passed, and failed when the clear was given priority over the set.
+     - minor
+     - Read ``IRQ_STATUS`` one edge before, at and after the set in ``test=limits``, as the clears are
+       placed there.
+     - nothing in the repository yet
