@@ -257,9 +257,12 @@ was made.
        converge in iteration 2. Six such codewords at limit 2, and six at limit 3, were run through the
        respin bench in a review build. They passed on the respin RTL and failed on the base RTL.
      - minor
-     - Let the ``limits`` set ask for a codeword at limit 2 whose first zero syndrome is in iteration 1.
-     - model test ``test_convergence_below_earliest_stop_ends_at_limit`` (limit 2); in the bench,
-       nothing yet
+     - The ``limits`` set ends with two codewords at limit 2 (Ks 10.0, Kb 0.2) whose first zero
+       syndrome is in iteration 1. The run fails when the set lacks any of the three cases: a first
+       zero syndrome after iteration 1 at limit 1, and after iteration 1 or 2 at limit 2.
+     - bench run ``test=limits`` in both copies, which fails on both new codewords (one iteration,
+       ``STATUS`` 0x12) when the respin copy keeps the base's stop rule, and the model test
+       ``test_convergence_below_earliest_stop_ends_at_limit`` (limit 2)
    * - U7
      - The interface states that a read of ``IRQ_STATUS`` accepted at the edge of the set returns bit 1
        from before the set, but no bench run reads at that edge: ``test=limits`` reads only after each
@@ -267,6 +270,9 @@ was made.
        ``aclk`` period and a read of ``IRQ_STATUS`` accepted at the edge of the set in 10 of them,
        passed, and failed when the clear was given priority over the set.
      - minor
-     - Read ``IRQ_STATUS`` one edge before, at and after the set in ``test=limits``, as the clears are
-       placed there.
-     - nothing in the repository yet
+     - Each of the three clears around the set is run with a read of ``IRQ_STATUS`` accepted one edge
+       before, at and after the set, nine failed codewords in all. A read up to the edge of the set
+       must return 0, and the read one edge after it 0x3.
+     - bench run ``test=limits`` in the respin copy, which fails when the clear takes priority over the
+       set (read 0x1 after a clear at the set) and when the read returns the flag's next value (0x2
+       at the set)

@@ -85,7 +85,7 @@
  
  
  def mid_set(seed):
-@@ -146,6 +169,18 @@
+@@ -146,6 +169,20 @@
      return cases, f"Ks {channel.signal} Kb {channel.background}, limit 1, 4 decoded and 2 not"
  
  
@@ -96,15 +96,17 @@
 +    rng = np.random.default_rng(seed)
 +    cases = draw(rng, first, 1, quota_by_outcome({"early": 2}), 2)
 +    cases += draw(rng, second, 2, quota_by_outcome({"early": 2, "corrected": 2, "failed": 2}), 6)
++    cases += draw(rng, first, 2, lambda r, c: r.first_converged == 1, 2)
 +    return cases, (f"Ks {first.signal} Kb {first.background} at limit 1 (codewords 0 and 1), "
 +                   f"Ks {second.signal} Kb {second.background} at limit 2 (2 to 7), zero syndrome in an "
-+                   "iteration up to the limit, corrected by the last iteration, or failed, in pairs by outcome")
++                   "iteration up to the limit, corrected by the last iteration, or failed, in pairs by outcome, "
++                   f"Ks {first.signal} Kb {first.background} at limit 2 (8 and 9), zero syndrome after iteration 1")
 +
 +
  def workload_set(seed):
      channel = Channel(2.0, 0.5)
      rng = np.random.default_rng(seed)
-@@ -207,6 +242,7 @@
+@@ -207,6 +244,7 @@
      "workload": (workload_set, 105),
      "scale": (scale_set, 106),
      "fade": (fade_set, 107),
@@ -112,7 +114,7 @@
  }
  
  
-@@ -228,7 +264,7 @@
+@@ -228,7 +266,7 @@
          slots += [f"{word:016x}" for word in model.slot_words(case.counts)]
          result = case.result
          expect += [f"{word:08x}" for word in model.output_words(result.bits)]
@@ -121,7 +123,7 @@
          expect.append(f"{case.limit << 8 | case.scale:08x}")
          info += [f"{word:08x}" for word in model.output_words(case.info)]
      return {
-@@ -242,9 +278,10 @@
+@@ -242,9 +280,10 @@
      iterations = [case.result.iterations for case in cases]
      decoded = sum(case.result.decoded for case in cases)
      by_parity = sum(case.result.decoded and not case.result.converged for case in cases)
@@ -133,7 +135,7 @@
  
  
  def readme_text(rows):
-@@ -268,7 +305,8 @@
+@@ -268,7 +307,8 @@
          "``SET_slots.hex``   256 words of 64 bits per codeword, one symbol each (``slot_data``, slot ``s``",
          "                    in bits ``4s+3..4s``), codewords back to back without framing errors",
          "``SET_expect.hex``  18 words of 32 bits per codeword: the 16 output beats (``dec_data``), then",
@@ -143,7 +145,7 @@
          "                    iteration limit in bits 11..8 with the scale in bits 7..0",
          "``SET_info.hex``    16 words of 32 bits per codeword: the transmitted information bits, packed",
          "                    like ``dec_data``",
-@@ -289,7 +327,8 @@
+@@ -289,7 +329,8 @@
          "The ``workload`` set is meant for the throughput run: every codeword runs to the limit of ten",
          "iterations. In the ``scale`` set, software must write the second scale before symbol 0 of",
          "codeword 3 arrives. The ``fade`` set models a short loss of signal, in which no slot of 32",
@@ -209,17 +211,18 @@
  def output_words(bits):
 --- a/tb/ppmd_tb.sv
 +++ b/tb/ppmd_tb.sv
-@@ -23,7 +23,8 @@
+@@ -23,18 +23,20 @@
    localparam int SET_WORKLOAD = 4;
    localparam int SET_SCALE = 5;
    localparam int SET_FADE = 6;
 -  localparam int SETS = 7;
+-  localparam int MAX_CODEWORDS = 8;
 +  localparam int SET_LIMITS = 7;
 +  localparam int SETS = 8;
-   localparam int MAX_CODEWORDS = 8;
++  localparam int MAX_CODEWORDS = 10;
    localparam int SYMBOLS = 256;
    localparam int BEATS = 16;
-@@ -31,10 +32,11 @@
+   localparam int EXPECT_WORDS = 18;
    localparam int MAX_SEQUENCE = 512;
    localparam int MAX_ERRORS = 20;
    localparam int MINIMUM_RESET_CLK = 8;
@@ -229,7 +232,7 @@
 -  localparam string SET_NAME [SETS] = '{"clean", "mid", "hard", "limit1", "workload", "scale", "fade"};
 -  localparam int SET_SIZE [SETS] = '{8, 8, 6, 6, 6, 6, 3};
 +  localparam string SET_NAME [SETS] = '{"clean", "mid", "hard", "limit1", "workload", "scale", "fade", "limits"};
-+  localparam int SET_SIZE [SETS] = '{8, 8, 6, 6, 6, 6, 3, 8};
++  localparam int SET_SIZE [SETS] = '{8, 8, 6, 6, 6, 6, 3, 10};
  
    // service modes of the status reader
    localparam int SERVICE_OFF = 0;
@@ -310,15 +313,36 @@
        if (ordinal < MAX_SEQUENCE) begin
          stat_seen[ordinal] = 1'b1;
          stat_decoded[ordinal] = status[1];
-@@ -915,6 +946,19 @@
+@@ -915,6 +946,40 @@
      end
    endtask
  
 +  // decode the limit1 set, then each codeword of the limits set with its own limit and scale
 +  task automatic test_limits();
++    int code;
++    int found;
 +    test_model_set(SET_LIMIT1);
 +    step = "decode limits";
 +    load_set(SET_LIMITS);
++
++    // check that the set holds every zero syndrome that comes before the earliest stop and the limit
++    for (int limit = 1; limit < EARLIEST_STOP; limit++)
++      for (int first = 1; first <= limit; first++) begin
++        found = 0;
++        for (int k = 0; k < SET_SIZE[SET_LIMITS]; k++) begin
++          code = code_of(SET_LIMITS, k);
++          if (expect_limit(code) == limit && expect_first_converged(code) == first)
++            found++;
++        end
++        if (found == 0)
++          fail($sformatf("the limits set holds no codeword at limit %0d with a zero syndrome after iteration %0d",
++                         limit, first));
++        else
++          $display("limits set: %0d codewords at limit %0d with a zero syndrome after iteration %0d", found,
++                   limit, first);
++      end
++
++    // decode each codeword
 +    for (int k = 0; k < SET_SIZE[SET_LIMITS]; k++) begin
 +      $display("codeword %s: limit %0d, scale %h", code_name(code_of(SET_LIMITS, k)),
 +               expect_limit(code_of(SET_LIMITS, k)), expect_scale(code_of(SET_LIMITS, k)));
@@ -330,7 +354,7 @@
    // write the scale and the limit while codewords are received and decoded
    task automatic test_scale();
      int first;
-@@ -1845,6 +1889,7 @@
+@@ -1845,6 +1910,7 @@
        test_name = "none";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -338,7 +362,7 @@
      rng = 32'h2545F491 ^ (seed * 32'h9E3779B9);
      if (rng == 0)
        rng = 1;
-@@ -1866,6 +1911,7 @@
+@@ -1866,6 +1932,7 @@
          test_model_set(SET_HARD);
        end
        "limit1": test_model_set(SET_LIMIT1);

@@ -126,7 +126,7 @@
  
      // check the counts and the status fields
      if (counts[15:0] != 16'(counts_base + ordinal + 1))
-@@ -1871,6 +1880,252 @@
+@@ -1892,6 +1901,296 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -137,6 +137,7 @@
 +  int sends = 0;
 +  longint set_offset [2] = '{-1, -1};
 +  longint write_latency = -1;
++  longint read_latency = -1;
 +
 +  // queue a codeword just after an aclk edge once the block is idle, and return that edge
 +  task automatic send_aligned(input int code, output longint send_edge);
@@ -191,6 +192,34 @@
 +    s_axi_bready = 1'b0;
 +    if (write_latency < 0)
 +      write_latency = accepted - drive_edge;
++  endtask
++
++  // drive a read by hand so that it is accepted at the target edge, and return that edge and the data
++  task automatic read_at_edge(input longint target, input logic [7:0] address, output longint accepted,
++                              output logic [31:0] data);
++    longint drive_edge;
++    drive_edge = target - (read_latency < 0 ? 3 : read_latency);
++    do
++      @(posedge aclk);
++    while (aclk_cycle < drive_edge);
++    #(DRIVE_DELAY);
++    s_axi_araddr = address;
++    s_axi_arvalid = 1'b1;
++    do
++      @(posedge aclk);
++    while (!s_axi_arready && aclk_cycle - drive_edge < 20);
++    accepted = aclk_cycle;
++    #(DRIVE_DELAY);
++    s_axi_arvalid = 1'b0;
++    s_axi_rready = 1'b1;
++    do
++      @(posedge aclk);
++    while (!s_axi_rvalid && aclk_cycle - accepted < 20);
++    data = s_axi_rdata;
++    #(DRIVE_DELAY);
++    s_axi_rready = 1'b0;
++    if (read_latency < 0)
++      read_latency = accepted - drive_edge;
 +  endtask
 +
 +  // read the status of a codeword finished without the status reader, then IRQ_STATUS
@@ -249,6 +278,10 @@
 +    longint set_edge;
 +    longint accepted;
 +    longint target;
++    longint planned;
++    longint read_edge;
++    logic [31:0] data;
++    logic [31:0] read_expected;
 +    logic level;
 +    load_set(SET_LIMITS);
 +
@@ -323,32 +356,43 @@
 +    expect_irq_change(last_write_edge, 1'b1, 1'b0, "IRQ_STATUS[1] cleared after bit 0");
 +    axi_write(ADDR_IRQ_ENABLE, 32'h0);
 +
-+    // a clear accepted one edge before, at and after the set
-+    step = "failure: clear against the set";
-+    for (int offset = -1; offset <= 1; offset++) begin
-+      parity = sends % 2;
-+      send_aligned(failing, send_edge);
-+      target = send_edge + set_offset[parity] + offset;
-+      fork
-+        write_at_edge(target, ADDR_IRQ_STATUS, 32'h3, accepted);
-+        watch_failure_set(4000, set_edge);
-+      join
-+      if (accepted != target || set_edge != send_edge + set_offset[parity]) begin
-+        fail($sformatf("clear accepted at aclk edge %0d and the flag set at %0d, %0d and %0d were planned",
-+                       accepted, set_edge, target, send_edge + set_offset[parity]));
-+        continue;
++    // a clear and a read of IRQ_STATUS, each accepted one edge before, at or after the set
++    step = "failure: clear and read against the set";
++    for (int offset = -1; offset <= 1; offset++)
++      for (int read_offset = -1; read_offset <= 1; read_offset++) begin
++        parity = sends % 2;
++        send_aligned(failing, send_edge);
++        planned = send_edge + set_offset[parity];
++        target = planned + offset;
++        fork
++          write_at_edge(target, ADDR_IRQ_STATUS, 32'h3, accepted);
++          read_at_edge(planned + read_offset, ADDR_IRQ_STATUS, read_edge, data);
++          watch_failure_set(set_offset[parity] + 8, set_edge);
++        join
++        $display("clear accepted %0d and read %0d aclk edges from the planned set, read %h", accepted - planned,
++                 read_edge - planned, data);
++
++        // expect the bits from before the set up to its edge
++        read_expected = read_offset <= 0 ? 32'h0 : 32'h3;
++        if (accepted != target || read_edge != planned + read_offset)
++          fail($sformatf("clear accepted at aclk edge %0d and read at %0d, %0d and %0d were planned", accepted,
++                         read_edge, target, planned + read_offset));
++        else if (data != read_expected)
++          fail($sformatf("IRQ_STATUS read %0d aclk edges from the set returned %h, expected %h, clear at offset %0d",
++                         read_offset, data, read_expected, offset));
++        if (set_edge != planned)
++          fail($sformatf("IRQ_STATUS[1] seen set at aclk edge %0d, %0d planned, clear at offset %0d", set_edge,
++                         planned, offset));
++        irq_at_edge(planned + 2, level);
++        if (!level)
++          fail($sformatf("irq low one aclk cycle after the set, clear at offset %0d", offset));
++        irq_at_edge(planned + 3, level);
++        if (level != (offset <= 0))
++          fail($sformatf("irq %0b two aclk cycles after the set, clear at offset %0d", level, offset));
++        take_finish(offset <= 0 ? 32'h3 : 32'h0,
++                    $sformatf("IRQ_STATUS after a clear at offset %0d from the set", offset));
++        axi_write(ADDR_IRQ_STATUS, 32'h3);
 +      end
-+      $display("clear accepted %0d aclk edges from the set", accepted - set_edge);
-+      irq_at_edge(set_edge + 2, level);
-+      if (!level)
-+        fail($sformatf("irq low one aclk cycle after the set, clear at offset %0d", offset));
-+      irq_at_edge(set_edge + 3, level);
-+      if (level != (offset <= 0))
-+        fail($sformatf("irq %0b two aclk cycles after the set, clear at offset %0d", level, offset));
-+      take_finish(offset <= 0 ? 32'h3 : 32'h0,
-+                  $sformatf("IRQ_STATUS after a clear at offset %0d from the set", offset));
-+      axi_write(ADDR_IRQ_STATUS, 32'h3);
-+    end
 +
 +    // reset with the flag set, then during decoding up to the edge of the set, and decode after each
 +    step = "failure: resets";
@@ -379,7 +423,7 @@
    // main
  
    initial begin : main
-@@ -1911,7 +2166,10 @@
+@@ -1932,7 +2231,10 @@
          test_model_set(SET_HARD);
        end
        "limit1": test_model_set(SET_LIMIT1);
