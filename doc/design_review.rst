@@ -213,8 +213,12 @@ was made.
        The Change 2 flag then lands 89 um from its logic, which makes the longest nets of U1. No cell can
        be added once the base ships, so the pool must be right in the base.
      - major
-     - Spread the ``aclk`` clusters along the register file, about one for every 120 um of its height,
-       with one beside ``irq_status`` and ``irq``.
+     - Open in the base. A greedy cover of the ``aclk`` flops (8 clusters, every ``aclk`` flop within
+       53 um of one) was written and taken through global routing (overflow 0, setup +1.151 ns, hold
+       +0.059 ns), but that run was stopped in detailed routing so that the signed-off base and the
+       respin could finish in one session, and the base keeps its two clusters. On the routed base the
+       nearest ``aclk`` spare flop is 65 um from ``irq``, so Change 2 still finds its flop, at the cost
+       of longer nets (U1). The cover is the first change for a next base.
      - nothing yet; the floorplan check asks for a spare flop on ``aclk`` but not for its distance
    * - U3
      - The Change 1 database of an earlier run fails the layout XOR through li1: one li1 sliver of

@@ -28,6 +28,8 @@ parser.add_argument("--halo", type=float, default=20.0, help="macro halo in um w
 parser.add_argument("--keepout", type=float, default=200.0, help="side of the northeast keep-out in um")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--register-clock", default="aclk")
+parser.add_argument("--register-clusters", type=int, default=2,
+                    help="clusters added beside the register file with their flop on the register clock")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--resolution", type=float, default=2.0, help="raster step in um")
 args = parser.parse_args()
@@ -219,17 +221,15 @@ flop_clocks = numpy.array(flop_clocks)
 register = flop_places[flop_clocks == args.register_clock]
 if len(register) == 0:
     sys.exit(f"spares: no flop on {args.register_clock}")
-# Every lattice flop runs on the core clock, so that each spot has one within reach. Clusters along
-# the register file get the register clock, taken greedily until each of its flops has one within
-# the goal, so that a change there finds a flop of its own clock beside its logic.
-uncovered = numpy.ones(len(register), dtype=bool)
+# Every lattice flop runs on the core clock, so that each spot has one within reach. A few clusters
+# beside the register file get the register clock, for changes there.
+order = ((register - register.mean(axis=0)) ** 2).sum(axis=1).argsort()
 extra = []
-while uncovered.any():
-    reach = numpy.hypot(register[:, None, 0] - register[None, uncovered, 0],
-                        register[:, None, 1] - register[None, uncovered, 1]) <= args.goal
-    best = int(reach.sum(axis=1).argmax())
-    extra.append(register[best])
-    uncovered &= numpy.hypot(register[:, 0] - register[best, 0], register[:, 1] - register[best, 1]) > args.goal
+for index in order:
+    if len(extra) == args.register_clusters:
+        break
+    if all(numpy.hypot(*(register[index] - chosen)) >= 15.0 for chosen in extra):
+        extra.append(register[index])
 centres = numpy.vstack([centres, extra])
 clocks = numpy.array([args.clock] * (len(centres) - len(extra)) + [args.register_clock] * len(extra))
 
