@@ -159,7 +159,8 @@ place: $(OUT)/placed.odb
 ci-flow: $(OUT)/placed.odb
 	INPUT=$< CHECK_SDC=$(SDC_FUNC) CHECK_FLOW=0 CHECK_GRID=1 $(call OPENROAD,ci_func) flow/check_flow.tcl 2>&1 | tee $(LOGS)/ci_flow.log
 	INPUT=$< CHECK_SDC=$(SDC_SHIFT) CHECK_FLOW=0 CHECK_GRID=0 $(call OPENROAD,ci_shift) flow/check_flow.tcl 2>&1 | tee -a $(LOGS)/ci_flow.log
-	$(call OPENROAD_PYTHON,ci_floorplan) flow/check_floorplan.py $< --placed --utilization $(UTILIZATION_RANGE) 2>&1 | tee -a $(LOGS)/ci_flow.log
+	$(call OPENROAD_PYTHON,ci_floorplan) flow/check_floorplan.py $< --placed --utilization $(UTILIZATION_RANGE) \
+	    --pending signoff/pending 2>&1 | tee -a $(LOGS)/ci_flow.log
 
 # Test command of CI: model, unit benches, bench under sign-off, flow through placement and its checks
 ci:

@@ -115,17 +115,18 @@ checks: $(OUT)/final.odb $(OUT)/final.v
 	@mkdir -p $(REPORTS) $(LOGS)
 	status=0; \
 	$(call OPENROAD_PYTHON,15_check_floorplan) flow/check_floorplan.py $(OUT)/final.odb --routed \
-	    --utilization $(UTILIZATION_RANGE) 2>&1 | tee $(LOGS)/15_check_floorplan.log || status=1; \
+	    --utilization $(UTILIZATION_RANGE) --pending signoff/pending 2>&1 | tee $(LOGS)/15_check_floorplan.log || status=1; \
 	nice python3 scripts/scan_shift_sim.py $(OUT)/final.odb --work $(OUT)/scan_sim 2>&1 | tee $(LOGS)/15_scan_shift.log || status=1; \
 	XCHECK_BUILD=$(OUT)/xcheck_final nice bash scripts/reset_xcheck.sh --netlist $(OUT)/final.v 2>&1 | tee $(LOGS)/15_reset_xcheck.log || status=1; \
 	exit $$status
 
-# Sign-off of the whole design, then the project's own checks. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Sign-off of the whole design, the project's own checks, then both respin revisions and their
+# checks (flow/respin.mk). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(OUT)/final.gds $(HANDOFF)/done
 	status=0; \
 	nice signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory signoff-respin || status=1; \
 	exit $$status

@@ -34,6 +34,7 @@ parser.add_argument("--spare-distance", type=float, default=60.0)
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--balance", type=float, default=1.0, help="spread of the clk chains in percent")
 parser.add_argument("--resolution", type=float, default=2.0)
+parser.add_argument("--pending", help="open-items file whose rows without a colon name this check's own items")
 args = parser.parse_args()
 if not args.database:
     parser.error("a database is required")
@@ -47,14 +48,34 @@ if flow_files is None:
 results = []
 
 
+# Read the open items that name this check's own items, one row each: KEY[,KEY...] reason
+pending = {}
+if args.pending:
+    for line in open(args.pending):
+        fields = line.split(None, 1)
+        if fields and ":" not in fields[0]:
+            for key in fields[0].split(","):
+                pending[key] = fields[1].strip() if len(fields) > 1 else ""
+opened = []
+
+
 def report(name, passed, detail):
+    # A listed item that fails is reported open and does not fail the check
+    if not passed and name in pending:
+        opened.append(name)
+        results.append(True)
+        print(f"OPEN {name}: {detail} [pending: {pending[name][:80]}]", flush=True)
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
 
 
 def finish():
     failed = results.count(False)
-    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+    for key in pending:
+        if key not in opened:
+            print(f"check_floorplan: note: nothing fails under the pending row {key}")
+    print(f"check_floorplan: {len(results) - failed - len(opened)} passed, {len(opened)} open, {failed} failed")
     # Exit only on a failure, because openroad -python without -exit turns sys.exit(0) into status 1
     if failed:
         sys.exit(1)

@@ -94,10 +94,41 @@ foreach name [dict keys $antenna_nets] {
 }
 puts "eco: $buffered SRAM inputs buffered for antennas"
 
+# Note the SRAM outputs over their capacitance limit. Their nets are routed again below, since the
+# global route of a read data net can detour 200 um around the crowded pins under the macro.
+set handle [open $reports/eco_electrical_before.rpt]
+set overloaded [dict create]
+set section ""
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^max (\w+)} $line -> section]} {
+        continue
+    }
+    if {$section eq "capacitance" && [regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            set net [[$inst findITerm $pin] getNet]
+            dict set overloaded [$net getName] $net
+        }
+    }
+}
+close $handle
+
 # Repair hold, and slew where the stage's settings ask for it, inside an incremental global route,
 # so that the nets the repair creates are routed and timed on their routes. Setup repair is left
 # out, since the routed database meets setup with a margin.
 global_route -start_incremental
+dict for {name net} $overloaded {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    $net setDoNotTouch $kept
+}
+puts "eco: [dict size $overloaded] SRAM output nets over their capacitance limit routed again"
 if {$::env(REPAIR_DESIGN_ARGS) ne ""} {
     repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 }
@@ -130,6 +161,7 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+set touched [dict merge $touched $overloaded]
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -49,6 +49,9 @@ step unit_siso bash tests/unit/siso/run.sh
 step signoff_function signoff_step build/ci/signoff_function.verdict \
     run signoff/ppmd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# Respin copies: patched model tests, and the patched benches under sign-off
+step respin_bench make -j4 -O eco-ci
+
 # Four-state reset check on the RTL, and the same check failing on a lost reset
 step reset_xcheck_rtl bash scripts/reset_xcheck.sh
 step reset_xcheck_fails bash tests/xcheck/run_fault.sh

@@ -93,7 +93,8 @@ def next_flop(net):
             if iterm.getMTerm().getName() == "SCD":
                 return iterm.getInst()
         buffers = [iterm.getInst() for iterm in net.getITerms()
-                   if iterm.isInputSignal() and "__buf_" in iterm.getInst().getMaster().getName()]
+                   if iterm.isInputSignal() and re.search(r"__(buf|clkbuf|dlygate\w*)_\d+$",
+                                                          iterm.getInst().getMaster().getName())]
         net = next(pin.getNet() for pin in buffers[0].getITerms() if pin.isOutputSignal())
 
 

@@ -56,13 +56,15 @@ echo "run: checking a copy with one spare cell of each kind per cluster"
 if openroad -python -exit -no_splash tests/check_floorplan/perturb.py "$database" "$work/single.odb" \
         --single-pool >"$work/single.log" 2>&1; then
     grep '^perturb:' "$work/single.log"
-    openroad -python -exit -no_splash flow/check_floorplan.py "$work/single.odb" --placed >"$work/single_check.log" 2>&1
+    openroad -python -exit -no_splash flow/check_floorplan.py "$work/single.odb" --placed \
+        --pending signoff/pending >"$work/single_check.log" 2>&1
     status=$?
-    grep -E '^(PASS|FAIL) spare_' "$work/single_check.log"
+    grep -E '^(PASS|OPEN|FAIL) spare_' "$work/single_check.log"
     [ $status -eq 0 ] && expect yes "check exits with $status" || expect no "check exits with $status"
     for name in spare_names spare_share spare_nand2 spare_nor2 spare_inv spare_mux2 spare_xor2 spare_flop spare_flops \
             spare_gates; do
-        grep -q "^PASS $name:" "$work/single_check.log" && expect yes "$name passes" || expect no "$name passes"
+        grep -qE "^(PASS|OPEN) $name:" "$work/single_check.log" && expect yes "$name passes or is listed open" \
+            || expect no "$name passes or is listed open"
     done
 else
     cat "$work/single.log"

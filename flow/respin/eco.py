@@ -1,0 +1,581 @@
+# Spare-cell ECO on the routed ppmd
+
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+from collections import Counter
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import scan_stitch  # noqa: E402
+
+SPARE = re.compile(r"^spare_(\d+)_(nand2|nor2|inv|mux2|xor2|flop|tie)(?:_\d+)?$")
+MASTERS = {
+    "nand2": re.compile(r"__nand2_\d+$"),
+    "nor2": re.compile(r"__nor2_\d+$"),
+    "inv": re.compile(r"__inv_\d+$"),
+    "mux2": re.compile(r"__mux2_\d+$"),
+    "xor2": re.compile(r"__xor2_\d+$"),
+    "flop": re.compile(r"__sdfrtp_\d+$"),
+    "tie": re.compile(r"__conb_\d+$"),
+}
+PINS = {
+    "nand2": ({"A", "B"}, "Y"),
+    "nor2": ({"A", "B"}, "Y"),
+    "inv": ({"A"}, "Y"),
+    "mux2": ({"A0", "A1", "S"}, "X"),
+    "xor2": ({"A", "B"}, "X"),
+    "flop": ({"D", "SCD", "SCE", "RESET_B", "CLK"}, "Q"),
+}
+TEST_PINS = ("SCD", "SCE")
+LOW = object()
+GATE_LIMIT = 30
+MUX_REACH = 30.0
+ROUNDS = 6
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def register_name(inst):
+    """RTL name of a flop, without the suffix that synthesis appends."""
+    return re.sub(r"\$.*$", "", plain(inst.getName()))
+
+
+class Eco:
+    """One change: its database, the spares it takes and the nets it touches."""
+
+    def __init__(self, label, input_odb, threads):
+        self.label = label
+        self.input_odb = input_odb
+        self.threads = threads
+        self.tech = Tech()
+        self.design = Design(self.tech)
+        print(f"{label}: reading {input_odb}", flush=True)
+        self.design.readDb(input_odb)
+        self.block = self.design.getBlock()
+        self.tech_db = self.design.getDb().getTech()
+        self.dbu = self.block.getDbUnitsPerMicron()
+        self.used = []
+        self.touched = {}
+
+        self.functions = cell_functions(os.environ.get("STD_LIB_SLOW") or LIBERTY)
+
+        # Index the instances by plain name once, since the names carry escapes
+        self.instances = {plain(inst.getName()): inst for inst in self.block.getInsts()}
+        self.spares = self._free_spares()
+        counts = ", ".join(f"{len(places)} {kind}" for kind, places in sorted(self.spares.items()))
+        print(f"{label}: free spares: {counts}", flush=True)
+
+        # Start the incremental global route before the netlist changes, so the router sees them
+        self.tcl(f"set_thread_count {threads}")
+        self.tcl("set_routing_layers -signal met1-met4 -clock met3-met4")
+        self.tcl("global_route -start_incremental")
+
+    def tcl(self, command):
+        self.design.evalTclString(command)
+
+    # Queries
+
+    def _free_spares(self):
+        """Spare instances whose inputs are all tied and whose output drives nothing, by kind."""
+        found = {}
+        for inst in self.block.getInsts():
+            match = SPARE.match(plain(inst.getName()))
+            if not match or match.group(2) == "tie":
+                continue
+            kind = match.group(2)
+            if not MASTERS[kind].search(inst.getMaster().getName()):
+                sys.exit(f"{self.label}: {inst.getName()} is a {inst.getMaster().getName()}, not a {kind}")
+            inputs, output = PINS[kind]
+            pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
+            if not inputs | {output} <= pins.keys():
+                sys.exit(f"{self.label}: {inst.getName()} lacks pins of a {kind}")
+            if kind == "flop":
+                free = scan_stitch.is_constant(pins["D"].getNet())
+            else:
+                out = pins[output].getNet()
+                free = all(scan_stitch.is_constant(pins[pin].getNet()) for pin in inputs) and \
+                    (out is None or not scan_stitch.loads(out))
+            if free:
+                found.setdefault(kind, []).append(inst)
+        return found
+
+    def register(self, name):
+        """Flop of an RTL register bit, by the name that synthesis kept."""
+        pattern = re.compile(re.escape(name) + r"(\$\S*)?$")
+        matches = [inst for text, inst in self.instances.items()
+                   if pattern.match(text) and scan_stitch.is_flop(inst.getMaster())]
+        if len(matches) != 1:
+            sys.exit(f"{self.label}: register {name} matches {len(matches)} flops")
+        return matches[0]
+
+    def q(self, name):
+        """Net on the output of a register bit."""
+        net = self.register(name).findITerm("Q").getNet()
+        if net is None:
+            sys.exit(f"{self.label}: register {name} drives nothing")
+        return net
+
+    def pin(self, inst, name):
+        iterm = inst.findITerm(name)
+        if iterm is None:
+            sys.exit(f"{self.label}: {inst.getName()} has no pin {name}")
+        return iterm
+
+    def centre(self, thing):
+        """Centre in um of an instance, a pin's instance or a net's driver."""
+        if isinstance(thing, odb.dbNet):
+            source = scan_stitch.driver(thing)
+            if source is None or isinstance(source, odb.dbBTerm):
+                sys.exit(f"{self.label}: net {thing.getName()} has no driving cell to place a spare by")
+            thing = source
+        if isinstance(thing, odb.dbITerm):
+            thing = thing.getInst()
+        x, y = scan_stitch.centre(thing)
+        return x / self.dbu, y / self.dbu
+
+    def clock_of(self, inst):
+        root, _ = scan_stitch.clock_root(inst.findITerm("CLK"))
+        return root
+
+    def endpoints(self, iterm):
+        """Registers, macros and output ports that a load pin's logic reaches, up to the next register.
+        Scan inputs lead nowhere, since the change is functional."""
+        found = set()
+        stack = [iterm]
+        seen = set()
+        while stack:
+            pin = stack.pop()
+            inst = pin.getInst()
+            master = inst.getMaster()
+            if master.isBlock() or scan_stitch.is_flop(master) or scan_stitch.CLOCK_GATE.search(master.getName()):
+                if pin.getMTerm().getName() not in TEST_PINS:
+                    found.add(register_name(inst))
+                continue
+            if inst.getId() in seen:
+                continue
+            seen.add(inst.getId())
+            for out in inst.getITerms():
+                if out.isOutputSignal() and out.getNet() is not None:
+                    found.update(f"port {plain(bterm.getName())}" for bterm in out.getNet().getBTerms())
+                    stack.extend(scan_stitch.loads(out.getNet()))
+        return found
+
+    def split(self, net, owner, inverted=False):
+        """Load points of a net whose logic reaches only registers that owner accepts, each with its
+        polarity against the net. A buffer or inverter that also serves other logic is followed to its
+        own loads."""
+        points = []
+        for load in scan_stitch.loads(net):
+            ends = self.endpoints(load)
+            mine = {end for end in ends if owner(end)}
+            if not mine:
+                continue
+            if mine == ends:
+                points.append((load, inverted))
+                continue
+            inst = load.getInst()
+            name = inst.getMaster().getName()
+            if not (scan_stitch.BUFFER.search(name) or scan_stitch.INVERTER.search(name)):
+                sys.exit(f"{self.label}: {plain(inst.getName())} serves {sorted(mine)[0]} and {sorted(ends - mine)[0]}, "
+                         f"so the change would need a copy of it")
+            out = next(pin for pin in inst.getITerms() if pin.isOutputSignal())
+            points += self.split(out.getNet(), owner, inverted ^ bool(scan_stitch.INVERTER.search(name)))
+        return points
+
+    def evaluate_cone(self, inputs, depth=8, spare_inputs=0):
+        """Functions of the existing nets after the given nets (register outputs), on all input rows
+        at once: (bit vectors of the inputs, {net id: (net, bit vector)}, mask). Gates on the way may
+        also read up to spare_inputs other registers, which then count as inputs too."""
+        others = []
+        if spare_inputs:
+            level = list(inputs.values())
+            reached = {net.getId() for net in level}
+            for _ in range(depth):
+                following = []
+                for net in level:
+                    for load in scan_stitch.loads(net):
+                        inst = load.getInst()
+                        if inst.getMaster().getName() not in self.functions or SPARE.match(plain(inst.getName())):
+                            continue
+                        for iterm in inst.getITerms():
+                            other = iterm.getNet()
+                            if other is None or other.getId() in reached:
+                                continue
+                            if iterm.isOutputSignal():
+                                reached.add(other.getId())
+                                following.append(other)
+                            elif iterm.isInputSignal() and len(others) < spare_inputs and is_register_output(other) \
+                                    and all(other.getId() != known.getId() for known in others):
+                                others.append(other)
+                level = following
+        variables = list(inputs.values()) + others
+        names = list(inputs) + [f"other{index}" for index in range(len(others))]
+        size = 1 << len(variables)
+        mask = (1 << size) - 1
+        vectors = {}
+        for index, name in enumerate(names):
+            run = (1 << (1 << index)) - 1
+            vectors[name] = sum(run << start for start in range(1 << index, size, 2 << index))
+        values = {net.getId(): (net, vectors[name]) for net, name in zip(variables, names)}
+        level = list(variables)
+        for _ in range(depth):
+            following = []
+            for net in level:
+                for load in scan_stitch.loads(net):
+                    inst = load.getInst()
+                    function = self.functions.get(inst.getMaster().getName())
+                    if function is None or SPARE.match(plain(inst.getName())):
+                        continue
+                    pins = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()}
+                    if any(other is None or other.getId() not in values for other in pins.values()):
+                        continue
+                    for out in inst.getITerms():
+                        result = out.getNet()
+                        name = out.getMTerm().getName()
+                        if not out.isOutputSignal() or result is None or name not in function or result.getId() in values:
+                            continue
+                        rows = {pin: values[other.getId()][1] for pin, other in pins.items()}
+                        values[result.getId()] = (result, evaluate(function[name], rows) & mask)
+                        following.append(result)
+            level = following
+        for net in variables:
+            del values[net.getId()]
+        return {name: vectors[name] for name in inputs}, values, mask
+
+    def find(self, target, inputs, spare_inputs=8):
+        """An existing net whose function of the given nets (register outputs) is the target or its
+        inverse, as (net, inverted), or None. The target takes one bit vector per input name. Gates
+        on the way may read other registers too, on which the net must then not depend."""
+        vectors, values, mask = self.evaluate_cone(inputs, spare_inputs=spare_inputs)
+        wanted = target(**vectors) & mask
+        for net, value in values.values():
+            if value in (wanted, wanted ^ mask):
+                print(f"{self.label}: found {plain(net.getName())}{' inverted' if value != wanted else ''} "
+                      f"as {', '.join(inputs)} give it", flush=True)
+                return net, value != wanted
+        return None
+
+    def conjunction(self, literals, role, near):
+        """A new net that is the AND of register literals {name: (net, value)}, made from the largest
+        such ANDs that the logic already has and one spare gate for each further term."""
+        inputs = {name: net for name, (net, _) in literals.items()}
+        vectors, values, mask = self.evaluate_cone(inputs)
+        terms = []
+        for net, value in values.values():
+            for inverted, onset in ((False, value), (True, value ^ mask)):
+                if onset == 0:
+                    continue
+                # Literals that the term implies, with the wanted polarity
+                implied = [name for name, (_, bit) in literals.items()
+                           if onset & ~(vectors[name] if bit else ~vectors[name] & mask) & mask == 0]
+                product = mask
+                for name in implied:
+                    product &= vectors[name] if literals[name][1] else ~vectors[name] & mask
+                if len(implied) > 1 and product == onset:
+                    terms.append((net, inverted, set(implied)))
+        pieces = []
+        left = set(literals)
+        while left:
+            best = max(terms, key=lambda term: len(term[2] & left), default=None)
+            if best is None or len(best[2] & left) < 2:
+                break
+            pieces.append((best[0], best[1]))
+            left -= best[2]
+            print(f"{self.label}: {role}: {plain(best[0].getName())}{' inverted' if best[1] else ''} "
+                  f"gives {' & '.join(sorted(best[2]))}", flush=True)
+        pieces += [(literals[name][0], not literals[name][1]) for name in sorted(left)]
+        result = pieces[0]
+        for index, piece in enumerate(pieces[1:], 1):
+            result = (self.both(result, piece, f"{role}_{index}" if index < len(pieces) - 1 else role, near), False)
+        return result
+
+    def both(self, first, second, role, near=None):
+        """A new net that is the AND of two literals, each (net, inverted). A mux2 with an input left
+        on its tie does it in one gate. Where the nearest free mux2 lies beyond MUX_REACH and a NOR2 or
+        NAND2 with an inverter lies nearer, those two are taken instead."""
+        (a, a_inverted), (b, b_inverted) = first, second
+        if a_inverted and b_inverted:
+            return self.gate("nor2", {"A": a, "B": b}, role, near)
+        if b_inverted:
+            (a, a_inverted), (b, b_inverted) = (b, b_inverted), (a, a_inverted)
+        near = near or [a, b]
+        if self.reach("mux2", near) > MUX_REACH:
+            other = "nor2" if a_inverted else "nand2"
+            if max(self.reach(other, near), self.reach("inv", near)) < self.reach("mux2", near):
+                if a_inverted:
+                    return self.gate("nor2", {"A": a, "B": self.gate("inv", {"A": b}, f"{role}_n", near)}, role, near)
+                return self.gate("inv", {"A": self.gate("nand2", {"A": a, "B": b}, f"{role}_n", near)}, role, near)
+        if a_inverted:
+            return self.gate("mux2", {"S": a, "A0": b, "A1": LOW}, role, near)
+        return self.gate("mux2", {"S": a, "A0": LOW, "A1": b}, role, near)
+
+    def reach(self, kind, near):
+        """Distance in um from the centroid of the given cells, pins or nets to the nearest free spare of a kind."""
+        points = [self.centre(thing) for thing in near]
+        centroid = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        return min((math.dist(self.centre(inst), centroid) for inst in self.spares.get(kind, [])), default=math.inf)
+
+    # Edits
+
+    def touch(self, net):
+        if net is not None:
+            self.touched[net.getName()] = net
+
+    def new_net(self, name):
+        name = f"{self.label}_{name}"
+        if self.block.findNet(name) is not None:
+            sys.exit(f"{self.label}: net {name} exists already")
+        net = odb.dbNet_create(self.block, name)
+        self.touch(net)
+        return net
+
+    def connect(self, iterm, net):
+        # Lift dont_touch on the spare and the nets for the edit alone, then restore it
+        inst = iterm.getInst()
+        nets = [other for other in (iterm.getNet(), net) if other is not None]
+        held = [thing for thing in [inst] + nets if thing.isDoNotTouch()]
+        for thing in held:
+            thing.setDoNotTouch(False)
+        self.touch(iterm.getNet())
+        if iterm.getNet() is not None:
+            iterm.disconnect()
+        iterm.connect(net)
+        self.touch(net)
+        for thing in held:
+            thing.setDoNotTouch(True)
+
+    def take(self, kind, near, role, clock=None):
+        """Nearest free spare of a kind to the centroid of the given cells, pins or nets."""
+        points = [self.centre(thing) for thing in near]
+        centroid = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        candidates = self.spares.get(kind, [])
+        if clock is not None:
+            candidates = [inst for inst in candidates if self.clock_of(inst) == clock]
+        if not candidates:
+            sys.exit(f"{self.label}: no free spare {kind}" + (f" on {clock}" if clock else ""))
+        best = min(candidates, key=lambda inst: math.dist(self.centre(inst), centroid))
+        self.spares[kind].remove(best)
+        distance = math.dist(self.centre(best), centroid)
+        self.used.append((best, kind, role, distance))
+        gates = sum(1 for _, used_kind, _, _ in self.used if used_kind != "flop")
+        if gates > GATE_LIMIT:
+            sys.exit(f"{self.label}: {gates} spare gates, over the limit of {GATE_LIMIT}")
+        print(f"{self.label}: {role}: {plain(best.getName())} ({kind}) {distance:.1f} um from its logic", flush=True)
+        return best
+
+    def gate(self, kind, inputs, role, near=None, output=None):
+        """Wire a spare gate to its input nets and drive a new net (or the given one) from it. An input
+        given as LOW stays on the spare's tie."""
+        pins, out_pin = PINS[kind]
+        if set(inputs) != pins:
+            sys.exit(f"{self.label}: a {kind} takes {sorted(pins)}, not {sorted(inputs)}")
+        nets = [net for net in inputs.values() if net is not LOW]
+        inst = self.take(kind, near or nets, role)
+        for name, net in inputs.items():
+            if net is LOW:
+                self.keep_low(self.pin(inst, name))
+            else:
+                self.connect(self.pin(inst, name), net)
+        if output is None:
+            output = self.new_net(role)
+        self.connect(self.pin(inst, out_pin), output)
+        return output
+
+    def keep_low(self, iterm):
+        source = scan_stitch.driver(iterm.getNet()) if iterm.getNet() is not None else None
+        if not isinstance(source, odb.dbITerm) or source.getMTerm().getName() != "LO" or \
+                not MASTERS["tie"].search(source.getInst().getMaster().getName()):
+            sys.exit(f"{self.label}: {plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()} is not on a tie-low output")
+
+    def move(self, iterm, net):
+        """Move a load pin onto another net."""
+        self.connect(iterm, net)
+
+    # Routing and results
+
+    def route(self, output_odb, reports):
+        """Route the touched nets alone: drop their wires and finish the global route here, then route
+        in detail in fresh sessions of flow/respin/route.py until the result is clean."""
+        for net in self.touched.values():
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        print(f"{self.label}: {len(self.touched)} nets to route", flush=True)
+        self.tcl("global_route -end_incremental")
+        os.makedirs(reports, exist_ok=True)
+        self.work = f"{output_odb}.work"
+        self.design.writeDb(self.work)
+        state = os.path.join(reports, f"{self.label}_route.json")
+        with open(state, "w") as handle:
+            json.dump({"touched": sorted(self.touched)}, handle)
+
+        # Each round reads the database afresh, since the router keeps its own copy of the design
+        # between runs in one session and would not see new blockages or guides
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "route.py")
+        for attempt in range(1, ROUNDS + 1):
+            command = ["openroad", "-no_init", "-python", script, self.work, self.input_odb, state,
+                       "--label", self.label, "--reports", reports, "--threads", str(self.threads)]
+            print(f"{self.label}: routing round {attempt}", flush=True)
+            finished = subprocess.run(command)
+            with open(state) as handle:
+                rounds = json.load(handle).get("rounds", 0)
+            if finished.returncode != 0 or rounds != attempt:
+                sys.exit(f"{self.label}: routing round {attempt} failed with exit code {finished.returncode}")
+            with open(state) as handle:
+                if not json.load(handle)["again"]:
+                    break
+        with open(state) as handle:
+            self.result = json.load(handle)
+
+    def finish(self, output_odb, report_file):
+        result = self.result
+        gates = [entry for entry in self.used if entry[1] != "flop"]
+        flops = [entry for entry in self.used if entry[1] == "flop"]
+        kinds = Counter(kind for _, kind, _, _ in self.used)
+        worst = max((distance for _, _, _, distance in self.used), default=0.0)
+        lines = [f"{self.label}: {len(gates)} spare gates and {len(flops)} spare flops "
+                 f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
+                 f"worst distance {worst:.1f} um",
+                 "",
+                 f"{'spare':24s} {'kind':6s} {'distance_um':>11s}  role"]
+        for inst, kind, role, distance in self.used:
+            lines.append(f"{plain(inst.getName()):24s} {kind:6s} {distance:11.1f}  {role}")
+        lines += ["", f"nets changed: {len(self.touched)}"]
+        lines += [f"  {plain(name)}" for name in sorted(self.touched)]
+        lines += ["", f"routing rounds: {result['rounds']}"]
+        lines += ["", f"nets rerouted outside the change: {len(result['rerouted'])}"]
+        lines += [f"  {plain(name)}" for name in result["rerouted"]]
+        lines += ["", f"vias onto li1 added: {result['li1_added']}, removed: {result['li1_removed']}, "
+                  f"that change the li1 mask: {len(result['li1_outside'])}"]
+        lines += [f"  {words} {via} at ({x / self.dbu:.3f}, {y / self.dbu:.3f}) on {plain(net)}"
+                  for words, via, x, y, net in result["li1_outside"]]
+        lines += ["", f"routing violations: {result['violations']}", f"antenna violations: {result['antennas']}"]
+        text = "\n".join(lines) + "\n"
+        print(text, flush=True)
+        with open(report_file, "w") as handle:
+            handle.write(text)
+        os.replace(self.work, output_odb)
+        print(f"{self.label}: wrote {output_odb}", flush=True)
+        if result["violations"] or result["antennas"] or result["li1_outside"]:
+            sys.exit(f"{self.label}: {result['violations']} routing and {result['antennas']} antenna violations, "
+                     f"{len(result['li1_outside'])} vias that change li1")
+
+
+GRID = 10000
+LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "lib",
+                       "sky130_fd_sc_hd__ss_100C_1v60.lib")
+
+
+def cell_functions(path):
+    """Output functions of the combinational cells of a Liberty file, by cell and pin."""
+    functions = {}
+    cell = pin = None
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)|\bpin\s*\(\s*"?(\w+)"?\s*\)|\bfunction\s*:\s*"([^"]*)"|\b(ff|latch)\s*\(', text):
+        if match.group(1):
+            cell = match.group(1)
+        elif match.group(2):
+            pin = match.group(2)
+        elif match.group(4):
+            functions[cell] = None
+        elif cell is not None and functions.get(cell, {}) is not None:
+            functions.setdefault(cell, {})[pin] = match.group(3)
+    if not functions:
+        sys.exit(f"eco: no cell functions in {path}")
+    return {cell: pins for cell, pins in functions.items() if pins}
+
+
+def evaluate(function, values):
+    """A Liberty function on bit vectors, one bit per input row."""
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    names = set(re.findall(r"[A-Za-z_]\w*", expression))
+    if not names <= values.keys():
+        sys.exit(f"eco: function {function} needs {sorted(names - values.keys())}")
+    return eval(expression, {"__builtins__": {}}, dict(values))
+
+
+def li1_vias(block):
+    """Vias of the signal wiring whose bottom layer is li1, as (via, x, y) with the nets that have one there."""
+    found = {}
+    decoder = odb.dbWireDecoder()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        decoder.begin(wire)
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+                via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+                if via.getBottomLayer().getName() == "li1":
+                    x, y = decoder.getPoint()
+                    found.setdefault((via.getName(), x, y), []).append(net.getName())
+            opcode = decoder.next()
+    return found
+
+
+def via_shapes(tech, name, x, y, layer):
+    via = tech.findVia(name)
+    if via is None:
+        sys.exit(f"eco: no via {name} in the technology")
+    return [(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            for box in via.getBoxes() if box.getTechLayer() is not None and box.getTechLayer().getName() == layer]
+
+
+LI1_SHAPES = {}
+
+
+def cell_li1(inst):
+    """li1 of a placed cell's pins and obstructions."""
+    master = inst.getMaster()
+    if master.getName() not in LI1_SHAPES:
+        boxes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+        boxes += list(master.getObstructions())
+        LI1_SHAPES[master.getName()] = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes
+                                        if box.getTechLayer() is not None and box.getTechLayer().getName() == "li1"]
+    transform = inst.getTransform()
+    shapes = []
+    for x0, y0, x1, y1 in LI1_SHAPES[master.getName()]:
+        corners = [odb.Point(x0, y0), odb.Point(x1, y1)]
+        for corner in corners:
+            transform.apply(corner)
+        xs = [corner.getX() for corner in corners]
+        ys = [corner.getY() for corner in corners]
+        shapes.append((min(xs), min(ys), max(xs), max(ys)))
+    return shapes
+
+
+def covered(box, shapes):
+    """True when the union of the shapes covers the box."""
+    x0, y0, x1, y1 = box
+    clipped = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in shapes]
+    clipped = [shape for shape in clipped if shape[0] < shape[2] and shape[1] < shape[3]]
+    xs = sorted({x0, x1} | {shape[0] for shape in clipped} | {shape[2] for shape in clipped})
+    ys = sorted({y0, y1} | {shape[1] for shape in clipped} | {shape[3] for shape in clipped})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(a <= x <= c and b <= y <= d for a, b, c, d in clipped):
+                return False
+    return True
+
+
+def is_register_output(net):
+    source = scan_stitch.driver(net)
+    return isinstance(source, odb.dbITerm) and scan_stitch.is_flop(source.getInst().getMaster())
+
+
+def wire_signature(net):
+    """Coordinates and vias of a net's routed wire."""
+    wire = net.getWire()
+    if wire is None:
+        return None
+    return tuple(wire.getData(index) for index in range(wire.length()))

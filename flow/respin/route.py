@@ -1,0 +1,174 @@
+# Detailed route of a spare-cell change, one round
+
+import argparse
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco import GRID, cell_li1, covered, li1_vias, plain, via_shapes, wire_signature  # noqa: E402
+
+# Calling convention (from Eco.route, once a round):
+#   openroad -no_init -python flow/respin/route.py WORK.odb START.odb STATE.json --label eco1 --reports DIR
+# WORK.odb is routed in place. STATE.json carries the touched nets, the fixes that the last round asked
+# for, the results, and whether another round is needed. OpenROAD's Python ends every sys.exit with
+# code 1, so the state file, not the exit code, says so.
+parser = argparse.ArgumentParser(prog="route.py")
+parser.add_argument("database")
+parser.add_argument("start", help="database that the change started from")
+parser.add_argument("state")
+parser.add_argument("--label", required=True)
+parser.add_argument("--reports", required=True)
+parser.add_argument("--threads", type=int, default=4)
+args = parser.parse_args()
+
+with open(args.state) as handle:
+    state = json.load(handle)
+state["rounds"] = state.get("rounds", 0) + 1
+label = f"{args.label}: round {state['rounds']}"
+
+tech = Tech()
+design = Design(tech)
+design.readDb(args.database)
+block = design.getBlock()
+tech_db = design.getDb().getTech()
+start_tech = Tech()
+start_design = Design(start_tech)
+start_design.readDb(args.start)
+start = start_design.getBlock()
+
+
+def tcl(command):
+    design.evalTclString(command)
+
+
+def count(command):
+    text = design.evalTclString(command)
+    if not re.fullmatch(r"\d+", text or ""):
+        sys.exit(f"{label}: {command} gave '{text}'")
+    return int(text)
+
+
+def reconnect(iterm):
+    """Connect a pin again to its own net, which marks the net for the incremental global route."""
+    net = iterm.getNet()
+    held = [thing for thing in (iterm.getInst(), net) if thing.isDoNotTouch()]
+    for thing in held:
+        thing.setDoNotTouch(False)
+    iterm.disconnect()
+    iterm.connect(net)
+    for thing in held:
+        thing.setDoNotTouch(True)
+
+
+tcl(f"set_thread_count {args.threads}")
+tcl("set_routing_layers -signal met1-met4 -clock met3-met4")
+
+# Block each new li1 access that the last round found outside its pin with a small met1 blockage,
+# so that the router takes another access point of the pin
+met1 = tech_db.findLayer("met1")
+blockages = [odb.dbObstruction_create(block, met1, x - 10, y - 10, x + 10, y + 10) for x, y in state.get("blocked", [])]
+for name in state.get("reroute", []):
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    print(f"{label}: {plain(name)} routed again", flush=True)
+
+# Route each net that broke an antenna rule again on met1 and met2 alone. No diode may be added, and
+# a wire that stays below met3 reaches its driver before any metal above charges the gate.
+antenna_nets = [block.findNet(name) for name in state.get("antenna", [])]
+antenna_nets = [net for net in antenna_nets if net is not None]
+if antenna_nets:
+    tcl("global_route -start_incremental")
+    tcl("set_routing_layers -signal met1-met2 -clock met3-met4")
+    for net in antenna_nets:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        reconnect(next(iter(net.getITerms())))
+        print(f"{label}: {plain(net.getName())} routed again on met1 and met2", flush=True)
+    tcl("global_route -end_incremental")
+    tcl("set_routing_layers -signal met1-met4 -clock met3-met4")
+
+# Route
+os.makedirs(args.reports, exist_ok=True)
+tcl(f"detailed_route -verbose 1 -output_drc {args.reports}/{args.label}_route_drc.rpt -droute_end_iter 20")
+violations = count("drt::detailed_route_num_drvs")
+for blockage in blockages:
+    odb.dbObstruction_destroy(blockage)
+
+# Check the antennas
+antenna_report = f"{args.reports}/{args.label}_antennas.rpt"
+tcl(f"check_antennas -report_file {antenna_report}")
+antennas = count("ant::antenna_violation_count")
+with open(antenna_report) as handle:
+    antenna_names = list(dict.fromkeys(re.findall(r"^Net:\s+(\S+)", handle.read(), re.M)))
+
+
+# Compare the vias onto li1 with the start. A via whose li1 square leaves the li1 of the cells and of
+# the other vias there changes the li1 mask.
+instances = {}
+for inst in block.getInsts():
+    box = inst.getBBox()
+    for column in range(box.xMin() // GRID, box.xMax() // GRID + 1):
+        for line in range(box.yMin() // GRID, box.yMax() // GRID + 1):
+            instances.setdefault((column, line), []).append(inst)
+
+
+def li1_covered(key, vias):
+    name, x, y = key
+    square = via_shapes(tech_db, name, x, y, "li1")
+    if not square:
+        return True
+    x0, y0, x1, y1 = square[0]
+    shapes = []
+    seen = set()
+    for column in range(x0 // GRID, x1 // GRID + 1):
+        for line in range(y0 // GRID, y1 // GRID + 1):
+            for inst in instances.get((column, line), []):
+                box = inst.getBBox()
+                if inst.getId() not in seen and box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+                    seen.add(inst.getId())
+                    shapes += cell_li1(inst)
+    for other in vias:
+        if other != key and abs(other[1] - x) < 1000 and abs(other[2] - y) < 1000:
+            shapes += via_shapes(tech_db, *other, "li1")
+    return covered((x0, y0, x1, y1), shapes)
+
+
+before = li1_vias(start)
+after = li1_vias(block)
+added = [key for key in after if len(after[key]) > len(before.get(key, []))]
+removed = [key for key in before if len(before[key]) > len(after.get(key, []))]
+outside = [("added", key, after[key][0]) for key in sorted(added) if not li1_covered(key, before)]
+outside += [("removed", key, before[key][0]) for key in sorted(removed) if not li1_covered(key, after)]
+print(f"{label}: {len(added)} vias onto li1 added and {len(removed)} removed, {len(outside)} change the li1 mask",
+      flush=True)
+
+# Nets outside the change that the router altered
+touched = set(state["touched"])
+start_nets = {net.getName(): wire_signature(net) for net in start.getNets() if net.getSigType() not in ("POWER", "GROUND")}
+rerouted = sorted(net.getName() for net in block.getNets()
+                  if net.getName() not in touched and net.getName() in start_nets
+                  and wire_signature(net) != start_nets[net.getName()])
+
+# Ask for another round where a fix is known. A new via outside its pin is blocked. Where an old via
+# that left its pin is gone, the new vias on the same pin are blocked, so that the router may come
+# back to the old access. Blocked accesses stay blocked in later rounds.
+fixes = [(x, y, net) for words, (_, x, y), net in outside if words == "added"]
+for words, (_, x, y), _ in outside:
+    if words == "removed":
+        fixes += [(key[1], key[2], after[key][0]) for key in added if abs(key[1] - x) + abs(key[2] - y) < 1000]
+state["blocked"] = sorted({(x, y) for x, y in map(tuple, state.get("blocked", []))} | {(x, y) for x, y, _ in fixes})
+state["reroute"] = sorted({net for _, _, net in fixes})
+state["antenna"] = antenna_names
+state |= {"violations": violations, "antennas": antennas, "rerouted": rerouted, "li1_added": len(added),
+          "li1_removed": len(removed), "li1_outside": [[words, via, x, y, net] for words, (via, x, y), net in outside]}
+state["again"] = bool(state["reroute"] or state["antenna"])
+design.writeDb(args.database)
+with open(args.state, "w") as handle:
+    json.dump(state, handle, indent=1)
+print(f"{label}: {violations} routing and {antennas} antenna violations", flush=True)

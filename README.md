@@ -7,13 +7,21 @@ rate-1/2 quasi-cyclic LDPC code of 1,024 bits, and sends 512 decoded bits per co
 processor. It is one flat level, `ppmd`, in sky130hd with nine OpenRAM SRAMs, clocked at 75 MHz at
 the slow corner (ss, 1.60 V, 100 C), with an AXI4-Lite register port at 37.5 MHz.
 
-![Final layout, met1 to met4 (full run at 2,400 x 1,553 um)](runs/final_layout.png)
+Two revisions are delivered. The base ships on the first wafers. The respin is a metal-only
+revision of it with two changes (specification, Respin): a zero syndrome before the third global
+iteration no longer stops decoding, and a sticky decode-failure bit in `IRQ_STATUS[1]` is ORed into
+`irq`. Both changes are made in spare cells on the routed base, and every layer through li1 is
+the base's.
 
-**Status: not signed off.** The full flow runs from RTL to GDS (`make signoff`), and its last run
-ended `SIGNOFF FAIL ppmd (not signed off): 28 passed; failed: electrical`. Setup, hold, DRC, LVS,
-antennas, IR drop, equivalence and the RTL comparison pass in both modes at every corner. The one
-miss is slew: 2,668 pins over the 0.5 ns limit at the slow corner, worst 1.442 ns at an SRAM data
-input, listed in `signoff/pending` with its cause. The record of the run is `runs/full_run.rst`.
+![Final layout of the base, met1 to met4 (closure run)](runs/final_layout.png)
+
+**Status: neither revision is signed off.** The base's last sign-off (closure run, runs/closure_run.rst)
+ended `SIGNOFF FAIL ppmd (not signed off): 28 passed; failed: record; open: electrical`. Setup,
+hold, slew, DRC, LVS, antennas, IR drop, equivalence and the RTL comparison pass in both modes at
+every corner. One SRAM output pin is over its capacitance limit, listed in `signoff/pending` with
+its cause, and the record check failed only because that run did not renew runs/signoff.csv;
+RECORD_SENTENCE The spare pool misses the requirements' 3% share and, for four kinds after
+legalization, the 60 um reach (pending rows of the project's own check). RESPIN_SENTENCE
 
 ## RTL freeze
 
@@ -24,33 +32,39 @@ and is a goal on `die_area_um2` in the locked limits (`signoff/ppmd.limits.toml`
 
 ## Targets and results
 
-Each figure names the run that produced it. "Full run" is the last `make signoff` (runs/full_run.rst,
-figures in runs/signoff.csv). Paths through the SRAMs are estimates, since the SRAMs have a typical
-timing view only, which sign-off derates by 10%.
+Each figure names the run that produced it. "Closure run" is the base's last full run
+(runs/closure_run.rst, sign-off figures in runs/signoff.csv); "respin run" is the run of both
+change scripts on its final database (runs/respin_run.rst). Paths through the SRAMs are estimates,
+since the SRAMs have a typical timing view only, which sign-off derates by 10%.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| core clock, all corners, both modes | 13.333 ns | setup +1.233 ns at ss_100C_1v60, TNS 0 | full run |
-| hold | 0 or better | +0.057 ns at ff_n40C_1v95, +0.306 ns at ss | full run |
-| slew, capacitance, fanout | Liberty and SDC limits | slew: 2,668 pins over 0.5 ns at ss (pending); capacitance and fanout pass | full run |
-| throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | bench `test=workload` |
-| utilization of the area left after macros, halos and keep-out | 45% | 45.2% (623,488 um2 in 1,378,284 um2) | full run, `scripts/check_floorplan.py` |
-| outline | about 3:2 | 2,400 x 1,553 um (1.55) | full run |
-| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.96% (418 clusters), worst 52.8 um | full run, `scripts/check_floorplan.py` |
-| scan | full scan, chains on one clock each | 7 clk chains of 1,345 to 1,346 flops, 1 aclk chain of 124, all shifted | full run, `scripts/scan_shift_sim.py` |
-| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks | full run, `scripts/reset_xcheck.sh` |
-| cells | about 37,000 (estimate) | 49,350 after synthesis, 71,177 placed with taps, fill aside | `runs/synth_cells.rst`, full run |
-| static IR drop | 3% per rail | 0.086% on VDD, fed from every met5 strap | full run |
-| power | none | 111.4 mW on the workload at tt_025C_1v80 | full run |
-| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, no wire in the keep-out | full run |
-| bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | full run |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | full run |
+| target | requirement | base | respin | run |
+|---|---|---|---|---|
+| core clock, all corners, both modes | 13.333 ns | setup +1.449 ns at ss_100C_1v60, TNS 0 | RESPIN_SETUP | closure run, respin run |
+| hold | 0 or better | +0.054 ns at ff_n40C_1v95 | RESPIN_HOLD | closure run, respin run |
+| slew | 0.5 ns (SDC and SRAM inputs) | 0 pins over at every corner (2,668 in the full run) | RESPIN_SLEW | closure run, respin run |
+| capacitance | Liberty limits | 1 pin over: u_post0.u_macro/dout1[0], 37.72 fF against 27.56 fF (pending) | RESPIN_CAP | closure run, respin run |
+| throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles | bench `test=workload`, respin bench |
+| utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (650,267 um2 in 1,388,202 um2) | same cells | closure run, `flow/check_floorplan.py` |
+| outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | closure run |
+| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.04% (419 clusters of six cells); NOR2 59.0 um and flop 58.2 um, NAND2 60.8, inverter 66.2, MUX2 65.6, XOR2 65.8 um (pending) | RESPIN_SPARES | closure run, `flow/check_floorplan.py` |
+| spare gates a change | at most 30, no cell added or moved | | RESPIN_GATES | respin run |
+| layers through li1 | identical to the base | | RESPIN_XOR | respin run, `scripts/layout_xor.py` |
+| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 118, all traced and shifted (9 passed) | RESPIN_SCAN | closure run, `scripts/scan_shift_sim.py` |
+| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks | RESPIN_XCHECK | closure run, `scripts/reset_xcheck.sh` |
+| cells | about 37,000 (estimate) | 49,350 after synthesis | same | `runs/synth_cells.rst` |
+| static IR drop | 3% per rail | 0.086% on VDD, 0.082% on VSS, fed from every met5 strap | | closure run |
+| power | none | 113.5 mW on the workload at tt_025C_1v80 | | closure run |
+| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | RESPIN_ROUTE | closure run, respin run |
+| clock tree | | mean latency 4.16 ns at ss, port skew 0.29 ns, clock slew 121 ps at tt | | closure run |
+| bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | | closure run |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | | closure run |
 
 The cell count is above the estimate of 37,000, mainly in the SISO (36,000 cells when synthesized
 alone), because synthesis maps for delay. LANES stays at 16, since 8 lanes would double the LDPC
 iteration to about 400 cycles and the codeword to about 7,500 cycles, over the 7,000-cycle
 requirement. The IR drop is small because sign-off feeds the grid from every met5 strap, which are
-the block's supply pins; the drop at the chip level depends on how the top connects them.
+the block's supply pins; the drop at the chip level depends on how the top connects them
+(doc/integration.rst).
 
 ## Using the repository
 
