@@ -11,9 +11,10 @@ through li1 is the same in both revisions and a chip can move from one to the ot
 masks alone.
 
 Figures in this guide come from the full run at the frozen outline (run record *Full run at the frozen
-outline* in runs/), unless another run is named. That run ended with SIGNOFF FAIL on slew alone, so
-the base is not signed off, as the README states. The miss is 2,668 pins over the 0.5 ns slew limit at
-ss_100C_1v60, worst 1.442 ns at an SRAM data input.
+outline* in runs/), unless another run is named. The closure run that followed it (run record
+*Closure run* in runs/) ended with SIGNOFF OPEN: slew is clean, and one SRAM output pin is over its
+capacitance limit, so the base is not signed off, as the README states. Where the closure run changed a
+figure, both are given.
 
 Outline and keep-out
 --------------------
@@ -27,10 +28,9 @@ chip's PLL. The block has no cell, macro, wire, strap or pin there, and its met5
 stop at x = 2,198.4 um. Its GDS holds nothing in that corner on any mask layer. The block surrounds
 the corner on its west and south sides, so the PLL must be reached from the north and east.
 
-Note that the abstract LEF of this revision obstructs the whole outline on every layer from nwell to
-met5, the keep-out included, because it is written with bloated obstructions. Until the abstract
-leaves the corner open, your placer and router will treat the keep-out as part of the block, so you
-must take the corner out of the obstructions in your copy of the LEF before you place the PLL there.
+The abstract LEF obstructs the outline on every layer from nwell to met5 but the keep-out, which
+its obstructions leave open (the hand-off step cuts the corner out of the bloated obstructions), so
+your placer and router can use the corner for the PLL.
 
 Pins
 ----
@@ -313,8 +313,9 @@ Timing
 Time the chip at the three corners in both modes with the block's views. With the Liberty
 models you time the block as a cell. With the netlist and SPEF you time it flat, which also covers the
 shift mode. The SDC files state the budgets that the block was closed against, counted from the mean
-clock arrival at the block's registers. They source the sign-off command's own ``sdc.tcl`` to find that
-arrival, so you can read them only where that command is installed. The SRAMs are derated by 10% in
+clock arrival at the block's registers. The hand-off step writes them with that arrival resolved
+against the layout (a ``-reference_pin`` on a register clock pin), so they need no helper script; the
+project's own SDC files in ``constraints/`` compute it with the sign-off command's ``sdc.tcl``. The SRAMs are derated by 10% in
 both directions, because their one timing view is typical.
 
 DRC and LVS
@@ -343,6 +344,10 @@ power on the workload at tt_025C_1v80               111.4 mW, 55.6 mW of it in  
                                                     the SRAMs                    3 mW a macro of the requirements
 static IR drop                                      0.086% on ``VDD``            the SRAM power above
 =================================================== ============================ ======================================
+
+In the closure run these figures are +1.449 ns, +0.054 ns, no SRAM input over the slew limit, and
+113.5 mW; the SRAM output ``u_post0`` ``dout1[0]`` is over its capacitance limit (37.72 fF against
+27.56 fF).
 
 The port arcs of the block's Liberty models start or end at flip-flops, so they do not rest on the
 SRAM view. The worst setup path of the full run (``dec_ready`` to an output register at ss_100C_1v60)

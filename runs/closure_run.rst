@@ -140,7 +140,9 @@ Verdict
    SIGNOFF FAIL ppmd (not signed off): 28 passed; failed: record; open: electrical; not applicable: frozen, rebuilt, levels, faults
 
 The record check compares with runs/signoff.csv of the full run, whose cell area the repair margins and
-SRAM input buffers raised by 4%. RECORD_RUN
+SRAM input buffers raised by 4%. A second run with ``--record`` on the same database renewed runs/signoff.csv
+and ended ``SIGNOFF OPEN ppmd (not signed off): 28 passed; open: electrical; not applicable: frozen,
+rebuilt, levels, faults, record``.
 
 The project's own checks on the final database (``make checks``): the floorplan, keep-out, pin, chain
 and spare-name checks pass, the spare share is 4.04% (26,280 um2 of 650,267 um2), and four spare kinds

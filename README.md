@@ -15,13 +15,13 @@ the base's.
 
 ![Final layout of the base, met1 to met4 (closure run)](runs/final_layout.png)
 
-**Status: neither revision is signed off.** The base's last sign-off (closure run, runs/closure_run.rst)
-ended `SIGNOFF FAIL ppmd (not signed off): 28 passed; failed: record; open: electrical`. Setup,
-hold, slew, DRC, LVS, antennas, IR drop, equivalence and the RTL comparison pass in both modes at
-every corner. One SRAM output pin is over its capacitance limit, listed in `signoff/pending` with
-its cause, and the record check failed only because that run did not renew runs/signoff.csv;
-RECORD_SENTENCE The spare pool misses the requirements' 3% share and, for four kinds after
-legalization, the 60 um reach (pending rows of the project's own check). RESPIN_SENTENCE
+**Status: neither revision is signed off.** The base's last sign-off (closure run, runs/closure_run.rst,
+`signoff run --record`) ended `SIGNOFF OPEN ppmd (not signed off): 28 passed; open: electrical`.
+Setup, hold, slew, DRC, LVS, antennas, IR drop, equivalence and the RTL comparison pass in both modes
+at every corner. One SRAM output pin is over its capacitance limit, listed in `signoff/pending` with
+its cause. The spare pool misses the requirements' 3% share and, for four kinds after legalization,
+the 60 um reach (rows of the project's own check in `signoff/pending`). The respin's change scripts have run on this base (runs/respin_run.rst), Change 1 to the
+end with 4 spare gates, and neither revision has been through sign-off yet.
 
 ## RTL freeze
 
@@ -39,22 +39,22 @@ since the SRAMs have a typical timing view only, which sign-off derates by 10%.
 
 | target | requirement | base | respin | run |
 |---|---|---|---|---|
-| core clock, all corners, both modes | 13.333 ns | setup +1.449 ns at ss_100C_1v60, TNS 0 | RESPIN_SETUP | closure run, respin run |
-| hold | 0 or better | +0.054 ns at ff_n40C_1v95 | RESPIN_HOLD | closure run, respin run |
-| slew | 0.5 ns (SDC and SRAM inputs) | 0 pins over at every corner (2,668 in the full run) | RESPIN_SLEW | closure run, respin run |
-| capacitance | Liberty limits | 1 pin over: u_post0.u_macro/dout1[0], 37.72 fF against 27.56 fF (pending) | RESPIN_CAP | closure run, respin run |
+| core clock, all corners, both modes | 13.333 ns | setup +1.449 ns at ss_100C_1v60, TNS 0 | not signed off | closure run, respin run |
+| hold | 0 or better | +0.054 ns at ff_n40C_1v95 | not signed off | closure run, respin run |
+| slew | 0.5 ns (SDC and SRAM inputs) | 0 pins over at every corner (2,668 in the full run) | not signed off | closure run, respin run |
+| capacitance | Liberty limits | 1 pin over: u_post0.u_macro/dout1[0], 37.72 fF against 27.56 fF (pending) | not signed off | closure run, respin run |
 | throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles | bench `test=workload`, respin bench |
 | utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (650,267 um2 in 1,388,202 um2) | same cells | closure run, `flow/check_floorplan.py` |
 | outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | closure run |
-| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.04% (419 clusters of six cells); NOR2 59.0 um and flop 58.2 um, NAND2 60.8, inverter 66.2, MUX2 65.6, XOR2 65.8 um (pending) | RESPIN_SPARES | closure run, `flow/check_floorplan.py` |
-| spare gates a change | at most 30, no cell added or moved | | RESPIN_GATES | respin run |
-| layers through li1 | identical to the base | | RESPIN_XOR | respin run, `scripts/layout_xor.py` |
-| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 118, all traced and shifted (9 passed) | RESPIN_SCAN | closure run, `scripts/scan_shift_sim.py` |
-| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks | RESPIN_XCHECK | closure run, `scripts/reset_xcheck.sh` |
+| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.04% (419 clusters of six cells); NOR2 59.0 um and flop 58.2 um, NAND2 60.8, inverter 66.2, MUX2 65.6, XOR2 65.8 um (pending) | the base's pool | closure run, `flow/check_floorplan.py` |
+| spare gates a change | at most 30, no cell added or moved | | Change 1: 4 gates (2 NAND2, 2 NOR2), worst 53.7 um; Change 2: 14 gates and one aclk flop chosen, not finished | respin run |
+| layers through li1 | identical to the base | | not run on this base | respin run, `scripts/layout_xor.py` |
+| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 118, all traced and shifted (9 passed) | not run | closure run, `scripts/scan_shift_sim.py` |
+| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks | not run | closure run, `scripts/reset_xcheck.sh` |
 | cells | about 37,000 (estimate) | 49,350 after synthesis | same | `runs/synth_cells.rst` |
 | static IR drop | 3% per rail | 0.086% on VDD, 0.082% on VSS, fed from every met5 strap | | closure run |
 | power | none | 113.5 mW on the workload at tt_025C_1v80 | | closure run |
-| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | RESPIN_ROUTE | closure run, respin run |
+| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | Change 1: 0 violations, 0 antennas, li1 mask unchanged by the script's own check | closure run, respin run |
 | clock tree | | mean latency 4.16 ns at ss, port skew 0.29 ns, clock slew 121 ps at tt | | closure run |
 | bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | | closure run |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | | closure run |
@@ -77,15 +77,21 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the unit benches, `signoff run signoff/ppmd.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement,
-`signoff run --early` on the placed database, and the floorplan and scan check with the case that
-shows it failing. From a clean checkout it takes about 16 minutes.
+It runs the model tests, the stamp tests, the unit benches, `signoff run signoff/ppmd.toml --only
+lock,design,bench,coverage,mutants`, the patched model tests and benches of both respin revisions
+(`make eco-ci`), the four-state reset check, the flow through placement with its floorplan, scan and
+spare check, `signoff run --early` on the placed database, and the same check failing on a faulty
+copy.
 
 `make place` builds the flow through detailed placement into `build/ppmd/`. `make signoff` builds
 everything from the RTL to the GDS and the hand-off views (`build/ppmd/handoff/`: abstract LEF,
 timing models and parasitics at each corner, netlist and both SDC files), then runs `signoff run
-signoff/ppmd.toml` and the project's own checks of the final database (`make checks`). Each stage
+signoff/ppmd.toml`, the project's own checks of the final database (`make checks`), and then
+`make signoff-respin`: both change scripts on the final database (`build/ppmd_change1/`,
+`build/ppmd_respin/`, each with the same hand-off views), `signoff run` on
+`signoff/ppmd_change1.toml` and `signoff/ppmd_respin.toml`, the layout XOR through li1 of each
+against the base (`scripts/layout_xor.py`), and the scan shift and reset check of the respin. The
+own check reads the project's rows of `signoff/pending` and reports a listed miss as open. Each stage
 saves its database and reruns only when its settings or the content of its inputs change, so a build
 folder moved or copied with its file dates (`cp -a`) reruns nothing under its new `OUT`. From an
 empty `build/` the whole flow takes about two and a half hours on 8 threads, most of it in detailed
@@ -103,15 +109,23 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 
 ## Known weaknesses
 
-* Slew at the slow corner misses after routing (signoff/pending). The last slew repair runs on
-  global-route estimates, and the detailed routes and the antenna diodes added after it load about
-  230 nets more than estimated.
+* One SRAM output, `u_post0.u_macro/dout1[0]`, is routed with a 220 um detour and carries 37.72 fF
+  against its 27.56 fF limit (signoff/pending). A new global route in the ECO round chose the same
+  detour.
+* The spare pool is 4.04% of the cell area, over the 3% of the requirements, because the 20 um strips
+  need a cluster every 110 um. After legalization four kinds are up to 66.2 um from a spot of the logic
+  area, over the 60 um reach, since the cover does not yet account for legalization.
+* The base has two `aclk` spare flops beside the register file; a cover of every `aclk` flop
+  (design review U2) is written but was not carried to sign-off.
+* The respin is not signed off, and the layout XOR, its scan shift and its reset check have not run
+  on the current base (runs/respin_run.rst). The release run has not been made.
+* The hand-off views of the respin take the base's SRAM views; the abstract LEF opens the keep-out,
+  and the hand-off SDCs hold the port budgets resolved against this layout.
 * Detailed routing takes about an hour, of which the antenna rounds after the first route take half.
 * The metal density rules are not checked, since the block has no metal fill; fill is left to the
   chip's top level.
-* The stop rule can run one global iteration past the first zero syndrome (design review T1).
+* The base's stop rule can run one global iteration past the first zero syndrome (design review T1).
 * Five mutants cannot be reached from the ports with the generated schedule (doc/verification.rst).
 * The `rtl` check proves all but 78 of 28,324 compare points; those 78 rely on its 64 random runs of 20,000 cycles.
 * The bench cannot print the SISO, LDPC and stall cycles of one iteration, since it may not look
   inside the design. The unit benches print them (307, 205 and 0).
-* The flow's `flow/check_floorplan.py` and the CI check `scripts/check_floorplan.py` overlap.
