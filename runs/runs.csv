@@ -18,3 +18,9 @@ full_1553_droute,detail_route,,,,,,,,,0,60,10 antenna nets left (9 into SRAM din
 full_1553_signoff_before_eco,signoff,71023,623050,,1.232,0.0,0.0,0.037,0,0,18,failed antenna (10) and slew (2389 pins at ss)
 full_1553_eco_1,signoff (stopped after the timing checks),,,,,,,,,,,ECO with slew and setup repair: worst slew 4.8 ns; 15 cap misses; 37 untapped cells; discarded
 full_1553,signoff,71177,623488,45.2,1.233,0.0,0.0,0.057,0,0,18,final; failed electrical only (slew 2668 pins at ss; pending) (runs/full_run.rst)
+closure_groute_1,global_route (stopped),,,,,,,,,,,"SRAM input buffers, margins; CTS moved spare clock pins; groute: rebuffered read data nets, 60 fF on an SRAM output estimate"
+closure_groute_2,cts,,,,,,,,,,,"three delay stages off the ungated register tree overshot (-0.248 ns): 610 hold buffers; threshold set to half a stage"
+closure_groute_3,global_route (failed),,,,,,,,,,,"ODB-0373: antenna repair refused a dont_touch read data net; antenna repair now opens them"
+closure_b_aclk_cover,detail_route (stopped),67609,650025,,1.151,0.0,0.0,0.059,0,,,"8 aclk spare clusters (review U2); stopped so that one base could reach sign-off"
+closure,signoff,,650267,46.8,1.449,0.0,0.0,0.054,0,0,18,"SIGNOFF OPEN: one SRAM output capacitance (pending); slew clean (runs/closure_run.rst)"
+respin_1,change2 (in progress),,,,,,,,,,,"Change 1: 4 spare gates, 0 violations; Change 2 routing when landed (runs/respin_run.rst)"
