@@ -4,6 +4,7 @@ import json
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 from collections import Counter
@@ -36,7 +37,8 @@ TEST_PINS = ("SCD", "SCE")
 LOW = object()
 GATE_LIMIT = 30
 MUX_REACH = 30.0
-ROUNDS = 6
+ROUNDS = 4
+ATTEMPTS = 2
 
 
 def plain(name):
@@ -140,6 +142,10 @@ class Eco:
             thing = thing.getInst()
         x, y = scan_stitch.centre(thing)
         return x / self.dbu, y / self.dbu
+
+    def loads(self, net):
+        """Load pins of a net, scan inputs aside."""
+        return [iterm for iterm in scan_stitch.loads(net) if iterm.getMTerm().getName() not in TEST_PINS]
 
     def clock_of(self, inst):
         root, _ = scan_stitch.clock_root(inst.findITerm("CLK"))
@@ -411,28 +417,38 @@ class Eco:
         self.tcl("global_route -end_incremental")
         os.makedirs(reports, exist_ok=True)
         self.work = f"{output_odb}.work"
-        self.design.writeDb(self.work)
+        edited = f"{output_odb}.edited"
+        self.design.writeDb(edited)
         state = os.path.join(reports, f"{self.label}_route.json")
-        with open(state, "w") as handle:
-            json.dump({"touched": sorted(self.touched)}, handle)
 
         # Each round reads the database afresh, since the router keeps its own copy of the design
-        # between runs in one session and would not see new blockages or guides
+        # between runs in one session and would not see new blockages or guides. The router also
+        # moves other nets aside, differently in each run, and a moved via of such a net can change
+        # the li1 mask with no fix on the change's own nets. The attempt then starts again from the
+        # edited database.
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "route.py")
-        for attempt in range(1, ROUNDS + 1):
-            command = ["openroad", "-no_init", "-python", script, self.work, self.input_odb, state,
-                       "--label", self.label, "--reports", reports, "--threads", str(self.threads)]
-            print(f"{self.label}: routing round {attempt}", flush=True)
-            finished = subprocess.run(command)
-            with open(state) as handle:
-                rounds = json.load(handle).get("rounds", 0)
-            if finished.returncode != 0 or rounds != attempt:
-                sys.exit(f"{self.label}: routing round {attempt} failed with exit code {finished.returncode}")
-            with open(state) as handle:
-                if not json.load(handle)["again"]:
+        for attempt in range(1, ATTEMPTS + 1):
+            shutil.copyfile(edited, self.work)
+            with open(state, "w") as handle:
+                json.dump({"touched": sorted(self.touched)}, handle)
+            for round_number in range(1, ROUNDS + 1):
+                command = ["openroad", "-no_init", "-python", script, self.work, self.input_odb, state,
+                           "--label", self.label, "--reports", reports, "--threads", str(self.threads)]
+                print(f"{self.label}: attempt {attempt}, routing round {round_number}", flush=True)
+                finished = subprocess.run(command)
+                with open(state) as handle:
+                    self.result = json.load(handle)
+                if finished.returncode != 0 or self.result.get("rounds") != round_number:
+                    sys.exit(f"{self.label}: routing round {round_number} failed with exit code {finished.returncode}")
+                if not self.result["again"]:
                     break
-        with open(state) as handle:
-            self.result = json.load(handle)
+            self.result["attempts"] = attempt
+            clean = not (self.result["violations"] or self.result["antennas"] or self.result["li1_outside"])
+            if clean:
+                break
+            print(f"{self.label}: attempt {attempt} left {len(self.result['li1_outside'])} vias that change li1 "
+                  f"({', '.join(plain(name) for name in self.result['stuck']) or 'no net without a fix'})", flush=True)
+        os.remove(edited)
 
     def finish(self, output_odb, report_file):
         result = self.result
@@ -449,7 +465,7 @@ class Eco:
             lines.append(f"{plain(inst.getName()):24s} {kind:6s} {distance:11.1f}  {role}")
         lines += ["", f"nets changed: {len(self.touched)}"]
         lines += [f"  {plain(name)}" for name in sorted(self.touched)]
-        lines += ["", f"routing rounds: {result['rounds']}"]
+        lines += ["", f"routing: attempt {result['attempts']}, {result['rounds']} rounds"]
         lines += ["", f"nets rerouted outside the change: {len(result['rerouted'])}"]
         lines += [f"  {plain(name)}" for name in result["rerouted"]]
         lines += ["", f"vias onto li1 added: {result['li1_added']}, removed: {result['li1_removed']}, "

@@ -139,6 +139,7 @@ def li1_covered(key, vias):
     return covered((x0, y0, x1, y1), shapes)
 
 
+touched = set(state["touched"])
 before = li1_vias(start)
 after = li1_vias(block)
 added = [key for key in after if len(after[key]) > len(before.get(key, []))]
@@ -149,25 +150,31 @@ print(f"{label}: {len(added)} vias onto li1 added and {len(removed)} removed, {l
       flush=True)
 
 # Nets outside the change that the router altered
-touched = set(state["touched"])
 start_nets = {net.getName(): wire_signature(net) for net in start.getNets() if net.getSigType() not in ("POWER", "GROUND")}
 rerouted = sorted(net.getName() for net in block.getNets()
                   if net.getName() not in touched and net.getName() in start_nets
                   and wire_signature(net) != start_nets[net.getName()])
 
-# Ask for another round where a fix is known. A new via outside its pin is blocked. Where an old via
-# that left its pin is gone, the new vias on the same pin are blocked, so that the router may come
-# back to the old access. Blocked accesses stay blocked in later rounds.
-fixes = [(x, y, net) for words, (_, x, y), net in outside if words == "added"]
-for words, (_, x, y), _ in outside:
+# Ask for another round where a fix is known, on the change's own nets alone: routing another net
+# again, one that the router moved aside, rippled through 27 nets of the register file in a trial. A
+# new via outside its pin is blocked. Where an old via that left its pin is gone, the new vias beside
+# it on the same pin are blocked, so that the router may come back to the old access. Blocked
+# accesses stay blocked. Any other change of the li1 mask has no fix here, and the attempt ends.
+fixes = [(x, y, net) for words, (_, x, y), net in outside if words == "added" and net in touched]
+stuck = [net for words, _, net in outside if words == "added" and net not in touched]
+for words, (_, x, y), old in outside:
     if words == "removed":
-        fixes += [(key[1], key[2], after[key][0]) for key in added if abs(key[1] - x) + abs(key[2] - y) < 1000]
+        near = [key for key in added if after[key][0] in touched and abs(key[1] - x) + abs(key[2] - y)
+                < (2000 if old in after[key] else 1000)]
+        fixes += [(key[1], key[2], after[key][0]) for key in near]
+        stuck += [] if near else [old]
 state["blocked"] = sorted({(x, y) for x, y in map(tuple, state.get("blocked", []))} | {(x, y) for x, y, _ in fixes})
 state["reroute"] = sorted({net for _, _, net in fixes})
 state["antenna"] = antenna_names
+state["stuck"] = sorted(set(stuck))
 state |= {"violations": violations, "antennas": antennas, "rerouted": rerouted, "li1_added": len(added),
           "li1_removed": len(removed), "li1_outside": [[words, via, x, y, net] for words, (via, x, y), net in outside]}
-state["again"] = bool(state["reroute"] or state["antenna"])
+state["again"] = bool((state["reroute"] or state["antenna"]) and not state["stuck"])
 design.writeDb(args.database)
 with open(args.state, "w") as handle:
     json.dump(state, handle, indent=1)
