@@ -170,6 +170,56 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [dict size $touched] nets rerouted"
 
+# Guide each SRAM output over its capacitance limit along the box of its pins. Its read capture flop
+# sits 20 to 25 um from the pin, past the halo, but the global route can still leave the pin on met3
+# and come back on met1 a hundred um away, since it counts the gcells at the macro edge as full; the
+# detailed router finds room there. The guides are the pins' box grown by one gcell on met1 to met4,
+# and the pins' own li1 guides.
+proc corridor_guides {net} {
+    set tech [[ord::get_db] getTech]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set lines_x [[[ord::get_db_block] getGCellGrid] getGridX]
+    set lines_y [[[ord::get_db_block] getGCellGrid] getGridY]
+    set step [expr {[lindex $lines_x 1] - [lindex $lines_x 0]}]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set origin [lindex $lines_x 0]
+    set x0 [expr {$origin + (([tcl::mathfunc::min {*}$xs] - $origin) / $step - 1) * $step}]
+    set x1 [expr {$origin + (([tcl::mathfunc::max {*}$xs] - $origin) / $step + 2) * $step}]
+    set origin [lindex $lines_y 0]
+    set y0 [expr {$origin + (([tcl::mathfunc::min {*}$ys] - $origin) / $step - 1) * $step}]
+    set y1 [expr {$origin + (([tcl::mathfunc::max {*}$ys] - $origin) / $step + 2) * $step}]
+    set kept {}
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] eq "li1"} {
+            set box [$guide getBox]
+            lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbGuide_destroy $guide
+    }
+    foreach item $kept {
+        lassign $item layer via a b c d
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $a $b $c $d] 0
+    }
+    set layers {met1 met2 met3 met4}
+    foreach name $layers above [lrange $layers 1 end] {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        if {$above ne ""} {
+            odb::dbGuide_create $net $layer [$tech findLayer $above] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
+    return [format "%.1f x %.1f um" [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+}
+dict for {name net} $overloaded {
+    puts "eco: $name guided over [corridor_guides $net] around its pins"
+}
+
 # Route the changes, then repair the antennas that the new routes broke
 set route_options [list -verbose 1 -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20]
 detailed_route {*}$route_options
