@@ -126,18 +126,14 @@ global_place: $(OUT)/5_gpl.odb
 
 # Stage 6: spare cells and scan chains, from the DFT scripts
 $(STAMPS)/dft: $(OUT)/5_gpl.odb FORCE
-	@$(call STAMP,) flow/load.tcl $< $(wildcard flow/spares.py flow/scan_stitch.py)
+	@$(call STAMP,) flow/load.tcl $< flow/spares.py flow/scan_stitch.py
 
 $(OUT)/6_dft.odb: $(STAMPS)/dft
 	@mkdir -p $(REPORTS)
 	cp $(OUT)/5_gpl.odb $(OUT)/6_work.odb
 	for script in spares scan_stitch; do \
-	    if [ -f flow/$$script.py ]; then \
-	        INPUT=$(OUT)/6_work.odb OUTPUT=$(OUT)/6_next.odb SCAN_STITCH_REPORT=$(REPORTS)/scan_chains.rpt $(call OPENROAD_PYTHON,6_$$script) flow/$$script.py $(OUT)/6_work.odb $(OUT)/6_next.odb 2>&1 | tee $(LOGS)/6_$$script.log; \
-	        mv $(OUT)/6_next.odb $(OUT)/6_work.odb; \
-	    else \
-	        echo "dft: flow/$$script.py is not there yet, so that step is left out" | tee $(LOGS)/6_$$script.log; \
-	    fi; \
+	    INPUT=$(OUT)/6_work.odb OUTPUT=$(OUT)/6_next.odb SCAN_STITCH_REPORT=$(REPORTS)/scan_chains.rpt $(call OPENROAD_PYTHON,6_$$script) flow/$$script.py $(OUT)/6_work.odb $(OUT)/6_next.odb 2>&1 | tee $(LOGS)/6_$$script.log; \
+	    mv $(OUT)/6_next.odb $(OUT)/6_work.odb; \
 	done
 	mv $(OUT)/6_work.odb $@
 

@@ -24,12 +24,13 @@ parser.add_argument("--share", type=float, default=0.034,
                     help="spare gates and flops as a share of the standard-cell area at this stage")
 parser.add_argument("--goal", type=float, default=53.0,
                     help="largest distance in um from the logic area to a cluster centre")
+parser.add_argument("--reach", type=float, default=60.0,
+                    help="the requirement's largest distance in um from the logic area to a spare of each kind")
+parser.add_argument("--margin", type=float, default=0.5, help="margin in um kept under the reach as placed")
 parser.add_argument("--halo", type=float, default=20.0, help="macro halo in um where the database has none")
 parser.add_argument("--keepout", type=float, default=200.0, help="side of the northeast keep-out in um")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--register-clock", default="aclk")
-parser.add_argument("--register-clusters", type=int, default=2,
-                    help="clusters added beside the register file with their flop on the register clock")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--resolution", type=float, default=2.0, help="raster step in um")
 args = parser.parse_args()
@@ -221,28 +222,31 @@ flop_clocks = numpy.array(flop_clocks)
 register = flop_places[flop_clocks == args.register_clock]
 if len(register) == 0:
     sys.exit(f"spares: no flop on {args.register_clock}")
-# Every lattice flop runs on the core clock, so that each spot has one within reach. A few clusters
-# beside the register file get the register clock, for changes there.
-order = ((register - register.mean(axis=0)) ** 2).sum(axis=1).argsort()
+# Every lattice flop runs on the core clock, so that each spot has one within reach. Clusters along
+# the register file get the register clock, taken greedily until each of its flops has one within
+# the goal, so that a change there finds a flop of its own clock beside its logic.
+uncovered = numpy.ones(len(register), dtype=bool)
 extra = []
-for index in order:
-    if len(extra) == args.register_clusters:
-        break
-    if all(numpy.hypot(*(register[index] - chosen)) >= 15.0 for chosen in extra):
-        extra.append(register[index])
+while uncovered.any():
+    reach = numpy.hypot(register[:, None, 0] - register[None, uncovered, 0],
+                        register[:, None, 1] - register[None, uncovered, 1]) <= args.goal
+    best = int(reach.sum(axis=1).argmax())
+    extra.append(register[best])
+    uncovered &= numpy.hypot(register[:, 0] - register[best, 0], register[:, 1] - register[best, 1]) > args.goal
 centres = numpy.vstack([centres, extra])
 clocks = numpy.array([args.clock] * (len(centres) - len(extra)) + [args.register_clock] * len(extra))
 
 # Take the scan enable from the nearest flop's branch of its buffer tree, if it has one
-enables = []
 enabled = numpy.array([net is not None for net in flop_enables])
-for centre in centres:
-    if enabled.any():
-        distance = ((flop_places - centre) ** 2).sum(axis=1)
-        distance[~enabled] = numpy.inf
-        enables.append(flop_enables[int(distance.argmin())])
-    else:
-        enables.append(scan_stitch.root_net(scan_enable))
+
+
+def enable_near(centre):
+    if not enabled.any():
+        return scan_stitch.root_net(scan_enable)
+    distance = ((flop_places - centre) ** 2).sum(axis=1)
+    distance[~enabled] = numpy.inf
+    return flop_enables[int(distance.argmin())]
+
 
 # Find the supplies and rows
 supplies = scan_stitch.supply_nets(block)
@@ -250,25 +254,107 @@ site_width = block.getRows()[0].getSite().getWidth()
 rows.sort(key=lambda row: row[0])
 
 
-def rows_near(x, y, width, count):
-    """Nearest rows that hold a strip of the given width, with the strip's centre in each."""
-    choices = []
-    for bottom, top, left, right, row in rows:
-        if right - left < width:
-            continue
-        middle = min(max(x, left + width / 2), right - width / 2)
-        choices.append((math.hypot(middle - x, (bottom + top) / 2 - y), bottom, middle, left, row))
-    choices.sort(key=lambda choice: choice[0])
-    return sorted(choices[:count], key=lambda choice: choice[1])
+# Row space that the spares must leave alone: fixed cells (taps among them), macros with their halos,
+# hard blockages, the keep-out, and the cells that placement put beside the SRAM pins (read capture
+# flops and input buffers), which must stay there. The spares go on free sites and are fixed there
+# (FIRM), so that no later legalization moves them off the cover; the other cells move around them.
+occupied = {}
 
+
+def occupy(x0, y0, x1, y1):
+    for bottom, top, left, right, _ in rows:
+        if bottom < y1 and top > y0 and left < x1 and right > x0:
+            occupied.setdefault(bottom, []).append((x0, x1))
+
+
+FIXED = ("FIRM", "LOCKED", "COVER")
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if inst.getMaster().isBlock():
+        own = inst.getHalo()
+        margins = (own.xMin(), own.yMin(), own.xMax(), own.yMax()) if own is not None else (halo,) * 4
+        occupy(box.xMin() - margins[0], box.yMin() - margins[1], box.xMax() + margins[2], box.yMax() + margins[3])
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isOutputSignal():
+                continue
+            for load in net.getITerms():
+                if load.getInst() != inst and load.getMTerm().getName() == "D":
+                    near = load.getInst().getBBox()
+                    occupy(near.xMin(), near.yMin(), near.xMax(), near.yMax())
+    elif inst.getPlacementStatus() in FIXED or inst.getName().startswith("sram_input_buffer_"):
+        occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+for blockage in block.getBlockages():
+    if not blockage.isSoft():
+        box = blockage.getBBox()
+        occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+occupy(die.xMax() - keepout, die.yMax() - keepout, die.xMax(), die.yMax())
+
+
+def free_place(entry, x, width):
+    """Left edge of the free strip of the given width in a row, on the site grid, with its centre
+    nearest to x; None where the row has no such strip."""
+    bottom, _, left, right, _ = entry
+    spans = sorted((max(x0, left), min(x1, right)) for x0, x1 in occupied.get(bottom, []) if x1 > left and x0 < right)
+    gaps = []
+    cursor = left
+    for x0, x1 in spans:
+        if x0 > cursor:
+            gaps.append((cursor, x0))
+        cursor = max(cursor, x1)
+    if right > cursor:
+        gaps.append((cursor, right))
+    best = None
+    for x0, x1 in gaps:
+        low = left + math.ceil((x0 - left) / site_width) * site_width
+        high = left + math.floor((x1 - width - left) / site_width) * site_width
+        if high < low:
+            continue
+        wanted = left + round((x - width / 2 - left) / site_width) * site_width
+        place = min(max(wanted, low), high)
+        if best is None or abs(place + width / 2 - x) < abs(best + width / 2 - x):
+            best = place
+    return best
+
+
+def place_line(x, y, width, count=24):
+    """Row and left edge of the free strip nearest to (x, y), among the rows nearest to it."""
+    choices = sorted(rows, key=lambda entry: math.hypot(max(entry[2] - x, 0, x - entry[3]),
+                                                        (entry[0] + entry[1]) / 2 - y))[:count]
+    best = None
+    for entry in choices:
+        place = free_place(entry, x, width)
+        if place is None:
+            continue
+        distance = math.hypot(place + width / 2 - x, (entry[0] + entry[1]) / 2 - y)
+        if best is None or distance < best[0]:
+            best = (distance, entry, place)
+    if best is None:
+        sys.exit(f"spares: no free strip of {width / dbu:.2f} um near ({x / dbu:.1f}, {y / dbu:.1f})")
+    _, entry, place = best
+    occupied.setdefault(entry[0], []).append((place, place + width))
+    return entry, place
+
+
+# Repair may size a spare flop up, since its scan output drives the next flop of its chain. The flop's
+# strip leaves room on its right for the widest drive, so that a sized-up flop, which keeps its left
+# edge, overlaps no fixed cell.
+flop_master = masters[dict(CLUSTER)["flop"]]
+flop_growth = max(master.getWidth() for master in
+                  (db.findMaster(flop_master.getName()[:-1] + drive) for drive in "1248") if master is not None)
+flop_growth -= flop_master.getWidth()
 
 # Build and place the clusters
-# The tie cell keeps a free site on either side, since conb_1 beside some cells breaks npc.2.
+# conb_1 beside some cells breaks npc.2, so the tie cell keeps a free site on either side.
 layout = [["flop"], ["tie", "nand2", "nor2", "inv", "mux2", "xor2"]]
 kinds = dict(CLUSTER + [("tie", TIE_MASTER)])
 spare_area = 0.0
-register_count = 0
-for index, (centre, clock, enable) in enumerate(zip(centres, clocks, enables)):
+
+
+def build(index, centre, clock):
+    """Make, tie, clock and place the cluster spare_INDEX around a centre in um."""
+    global spare_area
+    enable = enable_near(centre)
     prefix = f"spare_{index:03d}"
     low = odb.dbNet_create(block, f"{prefix}_low")
     high = odb.dbNet_create(block, f"{prefix}_high")
@@ -305,39 +391,59 @@ for index, (centre, clock, enable) in enumerate(zip(centres, clocks, enables)):
     for role, inst in instances.items():
         if role != "flop":
             inst.setDoNotTouch(True)
-    if str(clock) == args.register_clock:
-        register_count += 1
-
-    # Place the cells in two rows around the centre
+    # Place the cells in two rows around the centre, on free sites, and fix them there. The tie cell
+    # keeps a free site on either side.
     x, y = centre[0] * dbu, centre[1] * dbu
-    widths = [sum(instances[role].getMaster().getWidth() for role in line) + 2 * site_width * ("tie" in line)
-              for line in layout]
-    places = rows_near(x, y, max(widths), len(layout))
-    if len(places) < len(layout):
-        sys.exit(f"spares: no rows near ({centre[0]:.1f}, {centre[1]:.1f})")
-    for line, width, (_, row_bottom, middle, row_left, row) in zip(layout, widths, places):
-        left = row_left + int(round((middle - width / 2 - row_left) / site_width)) * site_width
+    for line in layout:
+        width = sum(instances[role].getMaster().getWidth() for role in line) + 2 * site_width * ("tie" in line)
+        if "flop" in line:
+            width += flop_growth
+        (_, _, _, _, row), left = place_line(x, y, width)
         for role in line:
             inst = instances[role]
             if role == "tie":
                 left += site_width
             inst.setOrient(row.getOrient())
-            inst.setLocation(int(left), int(row_bottom))
-            inst.setPlacementStatus("PLACED")
-            left += inst.getMaster().getWidth()
+            inst.setLocation(int(left), int(row.getBBox().yMin()))
+            inst.setPlacementStatus("FIRM")
+            left += inst.getMaster().getWidth() + site_width * (role == "tie")
+
+
+for index, (centre, clock) in enumerate(zip(centres, clocks)):
+    build(index, centre, str(clock))
+
+
+def placed(role, clock=None):
+    """Centres in um of the spares of one kind, those of one clock alone for flops."""
+    found = []
+    for index in range(len(centres)):
+        if clock is None or clocks[index] == clock:
+            x, y = scan_stitch.centre(block.findInst(f"spare_{index:03d}_{role}"))
+            found.append((x / dbu, y / dbu))
+    return numpy.array(found)
+
+
+# Where a kind as placed misses the reach (a strip shifted to free sites, or a sample point of the
+# cover that the cover's own sampling passed over), add a cluster at the farthest such point.
+while True:
+    worst = numpy.zeros(len(points))
+    for role, _ in CLUSTER:
+        worst = numpy.maximum(worst, nearest(placed(role, args.clock if role == "flop" else None), points))
+    far = int(worst.argmax())
+    if worst[far] <= args.reach - args.margin:
+        break
+    print(f"spares: {worst[far]:.1f} um from ({points[far][0]:.1f}, {points[far][1]:.1f}) to a spare, "
+          f"cluster {len(centres)} added there", flush=True)
+    centres = numpy.vstack([centres, points[far]])
+    clocks = numpy.append(clocks, args.clock)
+    build(len(centres) - 1, points[far], args.clock)
 
 # Report the pool
+register_count = int((clocks == args.register_clock).sum())
 total = cell_area + spare_area + len(centres) * tie_area
 print(f"spares: {len(centres)} clusters, {register_count} with the flop on {args.register_clock}, "
       f"{spare_area:.0f} um2 = {100 * spare_area / total:.2f}% of {total:.0f} um2 of standard cells")
-kinds_placed = {}
-for role, cell in CLUSTER:
-    for index in range(len(centres)):
-        if role == "flop" and clocks[index] != args.clock:
-            continue
-        x, y = scan_stitch.centre(block.findInst(f"spare_{index:03d}_{role}"))
-        kinds_placed.setdefault(role, []).append((x / dbu, y / dbu))
-for kind, placed in kinds_placed.items():
-    distance = nearest(numpy.array(placed), points).max()
-    print(f"spares: {kind:5s} at most {distance:.1f} um from any point of the logic area (before legalization)")
+for role, _ in CLUSTER:
+    distance = nearest(placed(role, args.clock if role == "flop" else None), points).max()
+    print(f"spares: {role:5s} at most {distance:.1f} um from any point of the logic area, as fixed")
 design.writeDb(args.output)
