@@ -153,9 +153,13 @@ differing = []
 for key in front_end:
     reasons = []
     base_count, respin_count = count(base_shapes, key), count(respin_shapes, key)
-    if base_count != respin_count:
-        reasons.append(f"{base_count:,d} shapes in the base and {respin_count:,d} in the respin")
     shapes = results[key].merged()
+    # A mask is the union of its layer's shapes. The li1 square of a via added on a cell's li1 pin, or
+    # taken off one, changes the count of li1 shapes and not the union; the XOR of the merged polygons
+    # below decides, and a count that differs alone is printed as a note.
+    if base_count != respin_count:
+        print(f"layout_xor: note: {label(key)} has {base_count:,d} shapes in the base and {respin_count:,d} in the "
+              f"respin" + (", with the same union" if shapes.is_empty() else ""), flush=True)
     if not shapes.is_empty():
         reasons.append(f"{shapes.count():,d} differing {'shape' if shapes.count() == 1 else 'shapes'}")
     where = []

@@ -49,9 +49,11 @@ if len(controller) <= len(others):
     for pin, inverted in controller:
         eco.move(pin, converged_net(inverted))
 else:
+    # The new NAND2 reads the flag too, and keeps it
     moved = {pin.getId() for pin, _ in others}
+    own = {inst.getId() for inst, _, _, _ in eco.used}
     for pin in eco.loads(flag):
-        if pin.getId() not in moved:
+        if pin.getId() not in moved and pin.getInst().getId() not in own:
             eco.move(pin, converged_net(False))
     for pin, inverted in others:
         if inverted and "flag_n" not in nets:

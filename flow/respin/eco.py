@@ -407,9 +407,32 @@ class Eco:
 
     # Routing and results
 
+    def check_loops(self):
+        """Stop where a spare gate's output comes back to one of its inputs through gates alone."""
+        for start, kind, _, _ in self.used:
+            if kind == "flop":
+                continue
+            seen = set()
+            stack = [start]
+            while stack:
+                inst = stack.pop()
+                for iterm in inst.getITerms():
+                    if not iterm.isOutputSignal() or iterm.getNet() is None:
+                        continue
+                    for load in iterm.getNet().getITerms():
+                        after = load.getInst()
+                        if not load.isInputSignal() or after.getMaster().isBlock() or \
+                                scan_stitch.is_flop(after.getMaster()) or after.getId() in seen:
+                            continue
+                        if after.getId() == start.getId():
+                            sys.exit(f"{self.label}: combinational loop through {plain(start.getName())}")
+                        seen.add(after.getId())
+                        stack.append(after)
+
     def route(self, output_odb, reports):
         """Route the touched nets alone: drop their wires and finish the global route here, then route
         in detail in fresh sessions of flow/respin/route.py until the result is clean."""
+        self.check_loops()
         for net in self.touched.values():
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
