@@ -43,17 +43,24 @@ $(OUT)/10_route.odb: $(STAMPS)/route
 
 route: $(OUT)/10_route.odb
 
-# ECO round on the routed database, timed on its own extraction: SRAM inputs buffered where their nets
-# break an antenna rule, hold repaired, and the changes routed
-ECO_SETTINGS := HOLD_MARGIN=0.05 REPAIR_DESIGN_ARGS=''
+# ECO rounds on the routed database, each timed on its own extraction. The functional round buffers
+# SRAM inputs whose nets break an antenna rule, guides SRAM outputs over their capacitance limit,
+# repairs slew with a small margin and hold, and routes the changes. The shift round repairs hold in
+# scan shift mode, where the chain heads are timed from their scan_in ports (flow/shift_hold.tcl does
+# the same at global route, but detailed routing moves those paths by a few ps).
+ECO_SETTINGS := HOLD_MARGIN=0.05 REPAIR_DESIGN_ARGS='-slew_margin 5 -cap_margin 5'
+ECO_SHIFT_SETTINGS := HOLD_MARGIN=0.05 REPAIR_DESIGN_ARGS=''
 
 $(STAMPS)/eco: $(OUT)/10_route.odb FORCE
-	@$(call STAMP,$(ECO_SETTINGS)) flow/eco.tcl flow/antenna.tcl flow/reroute.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(MACRO_LIBS) $<
+	@$(call STAMP,$(ECO_SETTINGS) $(ECO_SHIFT_SETTINGS)) flow/eco.tcl flow/antenna.tcl flow/reroute.tcl flow/extract.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_LIBS) $<
 
 $(OUT)/11_eco.odb: $(STAMPS)/eco
 	INPUT=$(OUT)/10_route.odb PARASITICS=$(OUT)/parasitics_route $(call OPENROAD,11_extract) flow/extract.tcl 2>&1 | tee $(LOGS)/11_extract.log
-	$(ECO_SETTINGS) INPUT=$(OUT)/10_route.odb PARASITICS=$(OUT)/parasitics_route OUTPUT=$@ \
+	$(ECO_SETTINGS) INPUT=$(OUT)/10_route.odb PARASITICS=$(OUT)/parasitics_route OUTPUT=$(OUT)/11_eco_func.odb \
 	    $(call OPENROAD,11_eco) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+	INPUT=$(OUT)/11_eco_func.odb PARASITICS=$(OUT)/parasitics_eco $(call OPENROAD,11_extract_eco) flow/extract.tcl 2>&1 | tee $(LOGS)/11_extract_eco.log
+	$(ECO_SHIFT_SETTINGS) ECO_LABEL=eco_shift SDC_FUNC=$(SDC_SHIFT) INPUT=$(OUT)/11_eco_func.odb PARASITICS=$(OUT)/parasitics_eco \
+	    OUTPUT=$@ $(call OPENROAD,11_eco_shift) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco_shift.log
 
 eco: $(OUT)/11_eco.odb
 

@@ -1,4 +1,4 @@
-# ECO round on the routed ppmd
+# ECO round on the routed ppmd, in the mode whose constraints SDC_FUNC names
 
 source flow/load.tcl
 source flow/antenna.tcl
@@ -12,6 +12,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
+# Reports of the functional pass are eco_*, those of the shift pass eco_shift_*
+set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "eco"}]
 
 # Time on the parasitics extracted from the routed database
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
@@ -20,7 +22,7 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_electrical_before.rpt
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
@@ -54,8 +56,8 @@ foreach net [$block getNets] {
 # Buffer the SRAM inputs whose nets break an antenna rule. The macro views give each input a small
 # gate area, so a long met4 wire into the pin stays over the limit even with diodes; a buffer beside
 # the macro leaves that wire on the buffer's larger gate.
-check_antennas -report_file $reports/eco_antennas_before.rpt
-set handle [open $reports/eco_antennas_before.rpt]
+check_antennas -report_file $reports/${label}_antennas_before.rpt
+set handle [open $reports/${label}_antennas_before.rpt]
 set antenna_nets [dict create]
 foreach {match name} [regexp -all -inline -line {^Net:\s+(\S+)} [read $handle]] {
     dict set antenna_nets $name 1
@@ -96,7 +98,7 @@ puts "eco: $buffered SRAM inputs buffered for antennas"
 
 # Note the SRAM outputs over their capacitance limit. Their nets are routed again below, since the
 # global route of a read data net can detour 200 um around the crowded pins under the macro.
-set handle [open $reports/eco_electrical_before.rpt]
+set handle [open $reports/${label}_electrical_before.rpt]
 set overloaded [dict create]
 set section ""
 foreach line [split [read $handle] "\n"] {
@@ -221,15 +223,15 @@ dict for {name net} $overloaded {
 }
 
 # Route the changes, then repair the antennas that the new routes broke
-set route_options [list -verbose 1 -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20]
+set route_options [list -verbose 1 -output_drc $reports/${label}_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20]
 detailed_route {*}$route_options
-reroute_markers $reports/eco_route_drc.rpt $route_options eco
+reroute_markers $reports/${label}_route_drc.rpt $route_options $label
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas_open sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$route_options
-    reroute_markers $reports/eco_route_drc.rpt $route_options eco
+    reroute_markers $reports/${label}_route_drc.rpt $route_options $label
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/${label}_antennas.rpt
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
 write_db $::env(OUTPUT)
