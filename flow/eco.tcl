@@ -135,12 +135,22 @@ if {$::env(REPAIR_DESIGN_ARGS) ne ""} {
     repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Release the cells that repair resized, which stay locked in place and would overlap a neighbour
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        puts "eco: $name resized to [[$inst getMaster] getName], released for legalization"
+    }
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
+check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved
 set touched [dict create]
