@@ -23,10 +23,20 @@ define revision
 $(1)/stamps/eco: $(4) FORCE
 	@$$(call STAMP,$$(RESPIN_SETTINGS)) flow/respin/$(2).py flow/respin/eco.py flow/respin/route.py flow/scan_stitch.py $(3)
 
+# A try whose route leaves a via that changes li1 names a spare to give up (Eco.route); the change
+# then runs again without it, three tries at most.
 $(1)/eco.odb: $(1)/stamps/eco
 	@mkdir -p $(1)/logs $(1)/reports
-	$$(RESPIN_SETTINGS) nice $$(call RESPIN_TIME,$(1),$(2)) openroad -no_init -python flow/respin/$(2).py \
-	    $(3) $$@ --report $(1)/reports/$(2).rpt 2>&1 | tee $(1)/logs/$(2).log
+	rm -f $(1)/reports/*_avoid.txt $(1)/logs/$(2).log
+	avoid=; for try in 1 2 3; do \
+	    echo "$(2): try $$$$try, spares given up: $$$${avoid:-none}" | tee -a $(1)/logs/$(2).log; \
+	    ECO_AVOID=$$$$avoid $$(RESPIN_SETTINGS) nice $$(call RESPIN_TIME,$(1),$(2)) openroad -no_init -python \
+	        flow/respin/$(2).py $(3) $$@ --report $(1)/reports/$(2).rpt 2>&1 | tee -a $(1)/logs/$(2).log && exit 0; \
+	    next=$$$$(cat $(1)/reports/*_avoid.txt 2>/dev/null || true); \
+	    if [ -z "$$$$next" ] || [ "$$$$next" = "$$$$avoid" ]; then exit 1; fi; \
+	    avoid=$$$$next; \
+	done; \
+	exit 1
 
 # Final database, netlist and DEF by the base's finish step. Its filler pass finds no free site,
 # since no cell is added or moved.

@@ -4,7 +4,6 @@ import json
 import math
 import os
 import re
-import shutil
 import subprocess
 import sys
 from collections import Counter
@@ -38,7 +37,6 @@ LOW = object()
 GATE_LIMIT = 30
 MUX_REACH = 30.0
 ROUNDS = 4
-ATTEMPTS = 2
 
 
 def plain(name):
@@ -74,6 +72,14 @@ class Eco:
         self.spares = self._free_spares()
         counts = ", ".join(f"{len(places)} {kind}" for kind, places in sorted(self.spares.items()))
         print(f"{label}: free spares: {counts}", flush=True)
+
+        # Spares that an earlier try of this change gave up (flow/respin.mk runs the script again
+        # with them in ECO_AVOID, see Eco.route)
+        self.avoid = [name for name in os.environ.get("ECO_AVOID", "").split(",") if name]
+        for kind in self.spares:
+            self.spares[kind] = [inst for inst in self.spares[kind] if plain(inst.getName()) not in self.avoid]
+        if self.avoid:
+            print(f"{label}: spares given up by an earlier try: {', '.join(self.avoid)}", flush=True)
 
         # Start the incremental global route before the netlist changes, so the router sees them
         self.tcl(f"set_thread_count {threads}")
@@ -440,38 +446,44 @@ class Eco:
         self.tcl("global_route -end_incremental")
         os.makedirs(reports, exist_ok=True)
         self.work = f"{output_odb}.work"
-        edited = f"{output_odb}.edited"
-        self.design.writeDb(edited)
+        self.design.writeDb(self.work)
         state = os.path.join(reports, f"{self.label}_route.json")
 
         # Each round reads the database afresh, since the router keeps its own copy of the design
-        # between runs in one session and would not see new blockages or guides. The router also
-        # moves other nets aside, differently in each run, and a moved via of such a net can change
-        # the li1 mask with no fix on the change's own nets. The attempt then starts again from the
-        # edited database.
+        # between runs in one session and would not see new blockages or guides
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "route.py")
-        for attempt in range(1, ATTEMPTS + 1):
-            shutil.copyfile(edited, self.work)
-            with open(state, "w") as handle:
-                json.dump({"touched": sorted(self.touched)}, handle)
-            for round_number in range(1, ROUNDS + 1):
-                command = ["openroad", "-no_init", "-python", script, self.work, self.input_odb, state,
-                           "--label", self.label, "--reports", reports, "--threads", str(self.threads)]
-                print(f"{self.label}: attempt {attempt}, routing round {round_number}", flush=True)
-                finished = subprocess.run(command)
-                with open(state) as handle:
-                    self.result = json.load(handle)
-                if finished.returncode != 0 or self.result.get("rounds") != round_number:
-                    sys.exit(f"{self.label}: routing round {round_number} failed with exit code {finished.returncode}")
-                if not self.result["again"]:
-                    break
-            self.result["attempts"] = attempt
-            clean = not (self.result["violations"] or self.result["antennas"] or self.result["li1_outside"])
-            if clean:
+        with open(state, "w") as handle:
+            json.dump({"touched": sorted(self.touched)}, handle)
+        for round_number in range(1, ROUNDS + 1):
+            command = ["openroad", "-no_init", "-python", script, self.work, self.input_odb, state,
+                       "--label", self.label, "--reports", reports, "--threads", str(self.threads)]
+            print(f"{self.label}: routing round {round_number}", flush=True)
+            finished = subprocess.run(command)
+            with open(state) as handle:
+                self.result = json.load(handle)
+            if finished.returncode != 0 or self.result.get("rounds") != round_number:
+                sys.exit(f"{self.label}: routing round {round_number} failed with exit code {finished.returncode}")
+            if not self.result["again"]:
                 break
-            print(f"{self.label}: attempt {attempt} left {len(self.result['li1_outside'])} vias that change li1 "
-                  f"({', '.join(plain(name) for name in self.result['stuck']) or 'no net without a fix'})", flush=True)
-        os.remove(edited)
+
+        # Where a via still changes the li1 mask after the rounds, most often one of another net that
+        # the router moved aside, the route has no fix here: the router gives the same result from the
+        # same start. The spare used by this change that lies nearest to such a via is then given up,
+        # and flow/respin.mk runs the change again without it, so that its nets take another way.
+        outside = self.result["li1_outside"]
+        stuck = [(x, y) for _, _, x, y, net in outside if net not in self.touched] or \
+            [(x, y) for _, _, x, y, _ in outside]
+        self.retry = None
+        if stuck:
+            def gap(inst):
+                cx, cy = self.centre(inst)
+                return min(math.dist((cx, cy), (x / self.dbu, y / self.dbu)) for x, y in stuck)
+            nearest = min((inst for inst, _, _, _ in self.used), key=gap)
+            self.retry = self.avoid + [plain(nearest.getName())]
+            with open(os.path.join(reports, f"{self.label}_avoid.txt"), "w") as handle:
+                handle.write(",".join(self.retry) + "\n")
+            print(f"{self.label}: {len(outside)} vias change li1; {plain(nearest.getName())}, "
+                  f"{gap(nearest):.1f} um from the nearest, is given up for the next try", flush=True)
 
     def finish(self, output_odb, report_file):
         result = self.result
@@ -488,7 +500,8 @@ class Eco:
             lines.append(f"{plain(inst.getName()):24s} {kind:6s} {distance:11.1f}  {role}")
         lines += ["", f"nets changed: {len(self.touched)}"]
         lines += [f"  {plain(name)}" for name in sorted(self.touched)]
-        lines += ["", f"routing: attempt {result['attempts']}, {result['rounds']} rounds"]
+        lines += ["", f"routing rounds: {result['rounds']}"]
+        lines += ["", "spares given up by earlier tries: " + (", ".join(self.avoid) or "none")]
         lines += ["", f"nets rerouted outside the change: {len(result['rerouted'])}"]
         lines += [f"  {plain(name)}" for name in result["rerouted"]]
         lines += ["", f"vias onto li1 added: {result['li1_added']}, removed: {result['li1_removed']}, "

@@ -159,7 +159,8 @@ rerouted = sorted(net.getName() for net in block.getNets()
 # again, one that the router moved aside, rippled through 27 nets of the register file in a trial. A
 # new via outside its pin is blocked. Where an old via that left its pin is gone, the new vias beside
 # it on the same pin are blocked, so that the router may come back to the old access. Blocked
-# accesses stay blocked. Any other change of the li1 mask has no fix here, and the attempt ends.
+# accesses stay blocked. Any other change of the li1 mask has no fix here (Eco.route then gives up a
+# spare for the next try).
 fixes = [(x, y, net) for words, (_, x, y), net in outside if words == "added" and net in touched]
 stuck = [net for words, _, net in outside if words == "added" and net not in touched]
 for words, (_, x, y), old in outside:
@@ -174,7 +175,9 @@ state["antenna"] = antenna_names
 state["stuck"] = sorted(set(stuck))
 state |= {"violations": violations, "antennas": antennas, "rerouted": rerouted, "li1_added": len(added),
           "li1_removed": len(removed), "li1_outside": [[words, via, x, y, net] for words, (via, x, y), net in outside]}
-state["again"] = bool((state["reroute"] or state["antenna"]) and not state["stuck"])
+# Fixes on the change's own nets go on even where another net is stuck, since the stuck net may come
+# back once the change's nets take another way
+state["again"] = bool(state["reroute"] or state["antenna"])
 design.writeDb(args.database)
 with open(args.state, "w") as handle:
     json.dump(state, handle, indent=1)
