@@ -205,7 +205,10 @@ was made.
      - Take the flop first and place each gate along its path, by the centroid of its inputs and its
        loads. Let a MUX2 or an inverter drive any hop longer than about 60 um. Estimate each new net's
        slew in the change script before routing and stop above the limit.
-     - nothing yet; the electrical check of each revision's sign-off will see it
+     - Change 1 now moves the side of the flag with fewer pins, so its NAND2 drives the flag's own
+       buffers: on the closure base ``signoff run --only electrical`` of Change 1 found no slew miss
+       (six pins at 0.58 ns before). Change 2's nets are judged by the electrical check of the respin's
+       sign-off (runs/respin_run.rst).
    * - U2
      - The current spare script places two ``aclk`` spare flops, both near the middle of the register
        file (y of about 1,000 um), while the register file runs from y = 687 to 1,236 um along the east
@@ -219,7 +222,9 @@ was made.
        respin could finish in one session, and the base keeps its two clusters. On the routed base the
        nearest ``aclk`` spare flop is 65 um from ``irq``, so Change 2 still finds its flop, at the cost
        of longer nets (U1). The cover is the first change for a next base.
-     - nothing yet; the floorplan check asks for a spare flop on ``aclk`` but not for its distance
+     - Fixed in the base of the release run: ``flow/spares.py`` covers every ``aclk`` flop within
+       53 um again (8 ``aclk`` clusters), and the spares are fixed on free sites (runs/release_run.rst).
+       The floorplan check still asks only for a spare flop on ``aclk``, not for its distance.
    * - U3
      - The Change 1 database of an earlier run fails the layout XOR through li1: one li1 sliver of
        5 x 40 nm at (2244.19, 847.16) um, the li1 square of a new mcon via on the output of
@@ -231,7 +236,11 @@ was made.
        point in the second round, and each routing round now runs in a fresh session, so that the
        router reads the blockage. No finished run has yet passed the XOR.
      - layout XOR of each revision against the base (``make signoff-respin``); the change scripts'
-       own li1 check, which fails the run
+       own li1 check, which fails the run. The XOR itself failed Change 1 of the closure base on a
+       count of li1 shapes alone (7,640,710 against 7,640,716) with an empty XOR of the merged
+       polygons: the li1 square of a via on a cell's li1 pin adds a shape and no mask area. The verdict
+       now rests on the merged XOR and the texts, and that Change 1 passes; the test with one cell
+       moved still fails (``tests/layout_xor/run.sh``).
    * - U4
      - An earlier Change 2 run ended with one antenna violation left on ``eco2_failure_keep``, a net
        from a spare 51 um from its logic into the select pin of the flag's MUX2: a met2 side-area ratio
@@ -242,7 +251,12 @@ was made.
      - Keep the hops short (U1). Where a long hop stays, end it with a jump to the next layer beside the
        gate input, which adds no cell.
      - the change scripts' own antenna count, which fails the run; the antenna check of each
-       revision's sign-off
+       revision's sign-off. Open: on the first release candidate (runs/respin_run.rst) Change 2 left
+       two antenna violations after four rounds, on ``spare_423_q`` into the scan input of
+       ``u_regs.irq_status`` and on ``_34217_`` into ``_72855_/A3``. Routed again on met1 and met2
+       alone, both broke the met2 side-area rule (ratios 711 and 431 against 400), so that rule
+       moves the violation rather than clearing it; the jump to a higher layer beside the gate is
+       not written.
    * - U5
      - The specification (Scan and spare cells) still gives clusters of two NAND2, two NOR2 and two
        inverters, 403 clusters and 5.3% of the cell area, and the README and the pending list give 418
@@ -280,3 +294,27 @@ was made.
      - bench run ``test=limits`` in the respin copy, which fails when the clear takes priority over the
        set (read 0x1 after a clear at the set) and when the read returns the flag's next value (0x2
        at the set)
+   * - U8
+     - The revised Change 1 script, which moves the flag's own loads to the new flag, also moved the
+       input of its own NAND2, which closed a combinational loop through ``spare_075_nand2`` and
+       ``spare_305_inv``. Sign-off of that Change 1 on the closure base failed structure, equiv, rtl
+       and constrained (37 and 866 registers differing, one loop arc).
+     - major
+     - The change's own gates keep the flag. Every change script checks, before routing, that no
+       spare gate's output comes back to its inputs through gates; on the faulty script the check
+       stops with ``combinational loop through spare_075_nand2``. A second sign-off of Change 1 on the
+       closure base passed every check but ``record`` (no row yet).
+     - the change scripts' loop check; signoff's structure, equiv and rtl checks of each revision
+   * - U9
+     - On Change 1 of the closure base, Change 2's route moved ``net15171``, the D input of
+       ``u_regs.write_index[0]`` beside a flop that the change reads, and left vias that change li1
+       (8 in the first try). The scripts' second attempt from the same database repeated the route
+       exactly; blocking the moved net's vias too rippled to 27 such vias and one routing violation.
+     - major
+     - A try that leaves such a via gives up the spare used by the change nearest to it (another
+       net's via first), and ``flow/respin.mk`` runs the change again without it, three tries at most.
+       On that database the first two tries gave up ``spare_302_mux2`` and then ``spare_116_mux2`` and
+       still changed li1 at ``u_regs.write_index[0]``; the run on the release base is in
+       runs/respin_run.rst. A change that must tap a crowded flop's output may need to tap another
+       load of the same net; that is not automated.
+     - the change scripts' li1 check, which fails the try; the layout XOR of each revision

@@ -29,7 +29,10 @@ parser.add_argument("--halo", type=float, default=20.0)
 parser.add_argument("--keepout", type=float, default=200.0)
 parser.add_argument("--utilization", type=float, nargs=2, default=(40.0, 50.0),
                     help="band in percent around the 45% target")
-parser.add_argument("--spare-share", type=float, default=3.0)
+parser.add_argument("--spare-share", type=float, default=3.0,
+                    help="the requirements' share of the standard-cell area for the spare pool, in percent")
+parser.add_argument("--spare-share-tolerance", type=float, default=0.3,
+                    help="how far in percentage points the pool may lie from that share")
 parser.add_argument("--spare-distance", type=float, default=60.0)
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--balance", type=float, default=1.0, help="spread of the clk chains in percent")
@@ -646,9 +649,11 @@ def check_spares(chained):
 
     pool_area = sum(area(inst) for kind in POOL for inst in kinds[kind])
     share = 100 * pool_area / cell_area if cell_area else 0
-    report("spare_share", share >= args.spare_share,
+    # The requirements give the pool as 3% of the cell area: a pool that is short of it leaves too few
+    # spares, and one well over it spends area that the share was meant to bound
+    report("spare_share", abs(share - args.spare_share) <= args.spare_share_tolerance,
            f"{pool_area:.0f} um2 = {share:.2f}% of {cell_area:.0f} um2 of standard cells, "
-           f"limit {args.spare_share:g}%")
+           f"target {args.spare_share:g}% within {args.spare_share_tolerance:g} points")
 
     # Measure each kind's reach from every point of the logic area
     points = logic_points()

@@ -82,6 +82,7 @@ print(f"perturb: moved {plain(macro.getName())} 30 um north")
 # Put a standard cell in the keep-out
 cell = next(inst for inst in block.getInsts() if plain(inst.getName()).startswith("spare_") and
             "__nand2_" in inst.getMaster().getName())
+cell.setPlacementStatus("PLACED")  # spares are fixed (FIRM), which OpenDB will not move
 cell.setLocation(die.xMax() - 100 * dbu, die.yMax() - 100 * dbu)
 print(f"perturb: moved {plain(cell.getName())} into the keep-out")
 
