@@ -255,8 +255,9 @@ was made.
        two antenna violations after four rounds, on ``spare_423_q`` into the scan input of
        ``u_regs.irq_status`` and on ``_34217_`` into ``_72855_/A3``. Routed again on met1 and met2
        alone, both broke the met2 side-area rule (ratios 711 and 431 against 400), so that rule
-       moves the violation rather than clearing it; the jump to a higher layer beside the gate is
-       not written.
+       moves the violation rather than clearing it. A trial of guides that keep met1 and met2 to the
+       pins' gcells and give met3 and met4 over the pins' box was refused by the router (DRT-0218, a
+       guide not connected to the design); the jump to a higher layer beside the gate is not written.
    * - U5
      - The specification (Scan and spare cells) still gives clusters of two NAND2, two NOR2 and two
        inverters, 403 clusters and 5.3% of the cell area, and the README and the pending list give 418

@@ -24,3 +24,7 @@ closure_groute_3,global_route (failed),,,,,,,,,,,"ODB-0373: antenna repair refus
 closure_b_aclk_cover,detail_route (stopped),67609,650025,,1.151,0.0,0.0,0.059,0,,,"8 aclk spare clusters (review U2); stopped so that one base could reach sign-off"
 closure,signoff,,650267,46.8,1.449,0.0,0.0,0.054,0,0,18,"SIGNOFF OPEN: one SRAM output capacitance (pending); slew clean (runs/closure_run.rst)"
 respin_1,change2 (in progress),,,,,,,,,,,"Change 1: 4 spare gates, 0 violations; Change 2 routing when landed (runs/respin_run.rst)"
+sram_output_guides,eco (partial sign-off),,650267,46.8,1.449,0.0,0.0,0.054,0,0,5,"closure base: dout1[0] guided along its pins, 33 um of wire; electrical and slack pass (runs/sram_output_guides.rst)"
+release,signoff,67721,650167,46.8,1.456,0.0,0.0,0.051,0,0,95,"clean clone; spares fixed, aclk cover, ECO slew and shift-hold rounds; SIGNOFF PASS; own check chain_clocks fails (runs/release_run.rst)"
+release_cts_fix,eco (failed),,,,1.165,0.0,0.0,0.054,0,,,"cts.tcl keeps moved spare clock pins on their own tree; ECO round stopped on DRT-1231; slack at global route (runs/release_run.rst)"
+respin_2,change2 (failed),,,,,,,,,,,"release base: Change 1 6 gates clean; Change 2 2 antenna and 1 li1 via left in 3 tries (runs/respin_run.rst)"

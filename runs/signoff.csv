@@ -1,15 +1,29 @@
 name,figure,value
 ppmd,bench_codeword_cycles,5341
-ppmd,cell_area_um2,650267
+ppmd,cell_area_um2,650167
 ppmd,core_area_um2,3.67757e+06
 ppmd,die_area_um2,3.7272e+06
-ppmd,excepted_endpoints,1940
+ppmd,excepted_endpoints,1910
 ppmd,exceptions,12
-ppmd,hold_slack_ns,0.054098
+ppmd,hold_slack_ns,0.050864
 ppmd,max_delays_ns,63.333
 ppmd,period_ns,13.333
-ppmd,power_mw,113.464
-ppmd,setup_slack_ns,1.44892
+ppmd,power_mw,113.4
+ppmd,setup_slack_ns,1.45582
 ppmd,synth_cells,49350
-ppmd,timed_endpoints,40314
-ppmd,wire_length_um,2.67708e+06
+ppmd,timed_endpoints,40315
+ppmd,wire_length_um,2.67669e+06
+ppmd_change1,bench_codeword_cycles,5341
+ppmd_change1,cell_area_um2,650167
+ppmd_change1,core_area_um2,3.67757e+06
+ppmd_change1,die_area_um2,3.7272e+06
+ppmd_change1,excepted_endpoints,1910
+ppmd_change1,exceptions,12
+ppmd_change1,hold_slack_ns,0.050822
+ppmd_change1,max_delays_ns,63.333
+ppmd_change1,period_ns,13.333
+ppmd_change1,power_mw,113.4
+ppmd_change1,setup_slack_ns,1.45594
+ppmd_change1,synth_cells,49676
+ppmd_change1,timed_endpoints,40315
+ppmd_change1,wire_length_um,2.67711e+06

@@ -13,15 +13,20 @@ iteration no longer stops decoding, and a sticky decode-failure bit in `IRQ_STAT
 `irq`. Both changes are made in spare cells on the routed base, and every layer through li1 is
 the base's.
 
-![Final layout of the base, met1 to met4 (closure run)](runs/final_layout.png)
+![Final layout of the base, met1 to met4 (release run)](runs/final_layout.png)
 
-**Status: neither revision is signed off.** The base's last sign-off (closure run, runs/closure_run.rst,
-`signoff run --record`) ended `SIGNOFF OPEN ppmd (not signed off): 28 passed; open: electrical`.
-Setup, hold, slew, DRC, LVS, antennas, IR drop, equivalence and the RTL comparison pass in both modes
-at every corner. One SRAM output pin is over its capacitance limit, listed in `signoff/pending` with
-its cause. The spare pool misses the requirements' 3% share and, for four kinds after legalization,
-the 60 um reach (rows of the project's own check in `signoff/pending`). The respin's change scripts have run on this base (runs/respin_run.rst), Change 1 to the
-end with 4 spare gates, and neither revision has been through sign-off yet.
+**Status: the base is signed off; the respin is not.** The base of the release run
+(runs/release_run.rst), built from a clean clone into an empty build folder (the checkout was moved
+forward during the run, as that record lists), ended
+`SIGNOFF PASS ppmd: 28 passed` (`signoff run --record`). `signoff run --release` on the same base then ended `SIGNOFF PASS ppmd: 29 passed`, the figures within 2% of the recorded ones. The project's own checks of
+that base fail one item, `chain_clocks`: one spare flop of a `clk` chain hangs on an `aclk` leaf of the
+clock tree (listed in `signoff/pending` with its cause; the scan shift simulation passes every chain).
+The spare pool misses the requirements' 3% share (4.12%) and one point at the east edge is 60.1 um
+from a NAND2 spare (open rows of the own check). Of the respin, Change 1 is made and routed on the
+signed-off base with 6 spare gates; it is signed off (`SIGNOFF PASS ppmd_change1: 29 passed`, placement, base layers and pins frozen against the base, no cell added, removed, resized or moved) and
+the layout XOR through li1 passes. Change 2 did not route clean in two tries, and a third was stopped (two
+antenna violations and one via that changes li1; runs/respin_run.rst), so the respin revision has no
+database, GDS or sign-off.
 
 ## RTL freeze
 
@@ -32,32 +37,32 @@ and is a goal on `die_area_um2` in the locked limits (`signoff/ppmd.limits.toml`
 
 ## Targets and results
 
-Each figure names the run that produced it. "Closure run" is the base's last full run
-(runs/closure_run.rst, sign-off figures in runs/signoff.csv); "respin run" is the run of both
-change scripts on its final database (runs/respin_run.rst). Paths through the SRAMs are estimates,
-since the SRAMs have a typical timing view only, which sign-off derates by 10%.
+Each figure names the run that produced it. "Release run" is the base built from a clean clone, at
+commit a814225 for its last stages (runs/release_run.rst, sign-off figures in runs/signoff.csv);
+"respin run" is the run of both change scripts on its final database (runs/respin_run.rst). Paths
+through the SRAMs are estimates, since the SRAMs have a typical timing view only, which sign-off
+derates by 10%.
 
-| target | requirement | base | respin | run |
-|---|---|---|---|---|
-| core clock, all corners, both modes | 13.333 ns | setup +1.449 ns at ss_100C_1v60, TNS 0 | not signed off | closure run, respin run |
-| hold | 0 or better | +0.054 ns at ff_n40C_1v95 | not signed off | closure run, respin run |
-| slew | 0.5 ns (SDC and SRAM inputs) | 0 pins over at every corner (2,668 in the full run) | not signed off | closure run, respin run |
-| capacitance | Liberty limits | 1 pin over: u_post0.u_macro/dout1[0], 37.72 fF against 27.56 fF (pending) | not signed off | closure run, respin run |
-| throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles | bench `test=workload`, respin bench |
-| utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (650,267 um2 in 1,388,202 um2) | same cells | closure run, `flow/check_floorplan.py` |
-| outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | closure run |
-| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.04% (419 clusters of six cells); NOR2 59.0 um and flop 58.2 um, NAND2 60.8, inverter 66.2, MUX2 65.6, XOR2 65.8 um (pending) | the base's pool | closure run, `flow/check_floorplan.py` |
-| spare gates a change | at most 30, no cell added or moved | | Change 1: 4 gates (2 NAND2, 2 NOR2), worst 53.7 um; Change 2: 14 gates and one aclk flop chosen, not finished | respin run |
-| layers through li1 | identical to the base | | not run on this base | respin run, `scripts/layout_xor.py` |
-| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 118, all traced and shifted (9 passed) | not run | closure run, `scripts/scan_shift_sim.py` |
-| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks | not run | closure run, `scripts/reset_xcheck.sh` |
-| cells | about 37,000 (estimate) | 49,350 after synthesis | same | `runs/synth_cells.rst` |
-| static IR drop | 3% per rail | 0.086% on VDD, 0.082% on VSS, fed from every met5 strap | | closure run |
-| power | none | 113.5 mW on the workload at tt_025C_1v80 | | closure run |
-| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | Change 1: 0 violations, 0 antennas, li1 mask unchanged by the script's own check | closure run, respin run |
-| clock tree | | mean latency 4.16 ns at ss, port skew 0.29 ns, clock slew 121 ps at tt | | closure run |
-| bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | | closure run |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | | closure run |
+| target | requirement | base | Change 1 | respin (both changes) | run |
+|---|---|---|---|---|---|
+| core clock, all corners, both modes | 13.333 ns | setup +1.456 ns at ss_100C_1v60, TNS 0 | setup +1.456 ns | not built | release run, respin run |
+| hold | 0 or better | +0.051 ns at ff_n40C_1v95 (both modes) | +0.051 ns | not built | release run, respin run |
+| slew and capacitance | 0.5 ns (SDC and SRAM inputs), Liberty limits | 0 pins over at every corner | 0 pins over | not built | release run, respin run |
+| throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles (bench) | 5,341 cycles (bench) | bench `test=workload`, respin bench |
+| utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (650,167 um2 in 1,388,202 um2) | same cells | | release run, `flow/check_floorplan.py` |
+| outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | | release run |
+| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.12% (427 clusters of six cells, fixed in place; open); NAND2 60.1 um at one point (open), NOR2 59.1, inverter 58.1, MUX2 58.5, XOR2 60.0, flop 57.1 um | the base's pool | | release run, `flow/check_floorplan.py` |
+| spare gates a change | at most 30, no cell added or moved | | 6 gates (2 NAND2, 2 NOR2, 2 inverters), worst 50.4 um from its logic | 14 or 15 gates and one `aclk` flop 22.2 um from its logic chosen; not routed clean | respin run |
+| layers through li1 | identical to the base | | identical (layout XOR PASS, 33 layers) | not built | respin run, `scripts/layout_xor.py` |
+| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 124, all traced and shifted (9 passed); chain 6 holds one `aclk` spare flop (failed, listed) | | not built | release run, `scripts/scan_shift_sim.py` |
+| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks | | not built | release run, `scripts/reset_xcheck.sh` |
+| cells | about 37,000 (estimate) | 49,350 after synthesis | same | | `runs/synth_cells.rst` |
+| static IR drop | 3% per rail | 0.086% (1.54 mV), fed from every met5 strap | | | release run |
+| power | none | 113.4 mW on the workload at tt_025C_1v80 | | | release run |
+| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | 0 violations, 0 antennas, li1 kept by the script's via check | 2 antenna violations, 1 via changing li1 | release run, respin run |
+| clock tree | | latency 4.13 ns at ss, port skew 0.35 ns, clock slew 109 ps | | | release run |
+| bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | | | release run |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | | | release run |
 
 The cell count is above the estimate of 37,000, mainly in the SISO (36,000 cells when synthesized
 alone), because synthesis maps for delay. LANES stays at 16, since 8 lanes would double the LDPC
@@ -94,8 +99,8 @@ against the base (`scripts/layout_xor.py`), and the scan shift and reset check o
 own check reads the project's rows of `signoff/pending` and reports a listed miss as open. Each stage
 saves its database and reruns only when its settings or the content of its inputs change, so a build
 folder moved or copied with its file dates (`cp -a`) reruns nothing under its new `OUT`. From an
-empty `build/` the whole flow takes about two and a half hours on 8 threads, most of it in detailed
-routing. A current build folder whose stamps still hold input paths is converted once with
+empty `build/` the base takes about 95 minutes on 8 threads to its hand-off views (release run),
+an hour of it in detailed routing, and its sign-off about 13 minutes more. A current build folder whose stamps still hold input paths is converted once with
 `python3 flow/stamp.py --adopt build/ppmd`, which rewrites the stamp of every current stage without
 rerunning it and lists the stages that are not current.
 
@@ -109,18 +114,25 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 
 ## Known weaknesses
 
-* One SRAM output, `u_post0.u_macro/dout1[0]`, is routed with a 220 um detour and carries 37.72 fF
-  against its 27.56 fF limit (signoff/pending). A new global route in the ECO round chose the same
-  detour.
-* The spare pool is 4.04% of the cell area, over the 3% of the requirements, because the 20 um strips
-  need a cluster every 110 um. After legalization four kinds are up to 66.2 um from a spot of the logic
-  area, over the 60 um reach, since the cover does not yet account for legalization.
-* The base has two `aclk` spare flops beside the register file; a cover of every `aclk` flop
-  (design review U2) is written but was not carried to sign-off.
-* The respin is not signed off, and the layout XOR, its scan shift and its reset check have not run
-  on the current base (runs/respin_run.rst). The release run has not been made.
+* The respin is not delivered: Change 2 leaves two antenna violations on the met2 side-area rule and
+  one via that changes li1 in every try (runs/respin_run.rst, design review U4 and U9). Routing an
+  antenna net on met1 and met2 alone, as the scripts do, moves the violation to met2; the jump to a
+  higher layer beside the gate is not written. So no respin GDS, layout XOR, respin sign-off, respin
+  scan shift or reset check exists on the release base.
+* `chain_clocks` fails on the base: the clock tree stage may move a slow spare flop's clock pin to the
+  nearest leaf of either tree, and moved `spare_116_flop` of chain 6 to an `aclk` leaf. The fix
+  (moves within the pin's own tree) was taken through detailed routing in a second base, whose ECO
+  round stopped on DRT-1231 on an untouched net; neither fix is in the flow yet (runs/release_run.rst).
+* The spare pool is 4.12% of the cell area against the 3% of the requirements, because the 20 um
+  strips need a cluster every 110 um (three attempts: 4.96%, 4.04%, 4.12%). `flow/spares.py` and the
+  floorplan check use two rasters of the logic area; one point is 60.1 um from a NAND2 on the check's.
+* The release run's checkout was moved forward four times while it ran, each before the stages that
+  the new commit touched (runs/release_run.rst); no single uninterrupted `make signoff` from one
+  commit has been run. `signoff run --release` passed on the base and on Change 1; the
+  respin configuration was not run, since Change 2 has no database.
 * The hand-off views of the respin take the base's SRAM views; the abstract LEF opens the keep-out,
-  and the hand-off SDCs hold the port budgets resolved against this layout.
+  and the hand-off SDCs hold the port budgets resolved against this layout. Each corner's timing
+  view is written in a session of its own.
 * Detailed routing takes about an hour, of which the antenna rounds after the first route take half.
 * The metal density rules are not checked, since the block has no metal fill; fill is left to the
   chip's top level.
