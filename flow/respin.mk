@@ -21,7 +21,8 @@ RESPIN := build/ppmd_respin
 define revision
 
 $(1)/stamps/eco: $(4) FORCE
-	@$$(call STAMP,$$(RESPIN_SETTINGS)) flow/respin/$(2).py flow/respin/eco.py flow/respin/route.py flow/scan_stitch.py $(3)
+	@$$(call STAMP,$$(RESPIN_SETTINGS)) flow/respin/$(2).py flow/respin/eco.py flow/respin/route.py flow/scan_stitch.py \
+	    $$(SDC_FUNC) $$(RESPIN_LIBS) $(3)
 
 # A try whose route leaves a via that changes li1 names a spare to give up (Eco.route); the change
 # then runs again without it, three tries at most.
@@ -30,7 +31,7 @@ $(1)/eco.odb: $(1)/stamps/eco
 	rm -f $(1)/reports/*_avoid.txt $(1)/logs/$(2).log
 	avoid=; for try in 1 2 3; do \
 	    echo "$(2): try $$$$try, spares given up: $$$${avoid:-none}" | tee -a $(1)/logs/$(2).log; \
-	    ECO_AVOID=$$$$avoid $$(RESPIN_SETTINGS) nice $$(call RESPIN_TIME,$(1),$(2)) openroad -no_init -python \
+	    ECO_AVOID=$$$$avoid $$(RESPIN_SETTINGS) $$(RESPIN_ENV) nice $$(call RESPIN_TIME,$(1),$(2)) openroad -no_init -python \
 	        flow/respin/$(2).py $(3) $$@ --report $(1)/reports/$(2).rpt 2>&1 | tee -a $(1)/logs/$(2).log && exit 0; \
 	    next=$$$$(cat $(1)/reports/*_avoid.txt 2>/dev/null || true); \
 	    if [ -z "$$$$next" ] || [ "$$$$next" = "$$$$avoid" ]; then exit 1; fi; \

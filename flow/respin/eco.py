@@ -9,7 +9,7 @@ import sys
 from collections import Counter
 
 import odb
-from openroad import Design, Tech
+from openroad import Design, Tech, Timing
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 import scan_stitch  # noqa: E402
@@ -37,6 +37,12 @@ LOW = object()
 GATE_LIMIT = 30
 MUX_REACH = 30.0
 ROUNDS = 4
+# Share of the SDC's max transition that the estimated slew of a changed net may reach before routing.
+# On the three nets over the limit in the respin of the second release run, the estimate from
+# placement parasitics read 1.011, 0.912 and 0.609 ns where sign-off read 1.022, 0.837 and 0.606.
+SLEW_SHARE = 0.9
+# Loads farther than this from a net's driver go behind a repeater when the net's slew is over
+REPEATER_REACH = 40.0
 
 
 def plain(name):
@@ -57,8 +63,23 @@ class Eco:
         self.threads = threads
         self.tech = Tech()
         self.design = Design(self.tech)
+
+        # Liberty at the slow corner, the functional constraints and the wire parasitics, for the
+        # slew estimate of the changed nets before routing (Eco.repair_slew)
+        for name in ("STD_LIB_SLOW", "MACRO_LIBS", "SDC_FUNC", "FLOW_HOME"):
+            if not os.environ.get(name):
+                sys.exit(f"{label}: {name} is not set; the slew estimate needs it")
+        for lib in [os.environ["STD_LIB_SLOW"]] + os.environ["MACRO_LIBS"].split():
+            self.tcl(f"read_liberty {lib}")
         print(f"{label}: reading {input_odb}", flush=True)
         self.design.readDb(input_odb)
+        sdc = os.environ["SDC_FUNC"]
+        self.tcl(f"set ::ppmd_flow 1; read_sdc {sdc}; source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl")
+        self.slew_limit = max_transition(sdc) * SLEW_SHARE
+        self.timing = Timing(self.design)
+        self.tcl("estimate_parasitics -placement")
+        self.slews = []
+        self.base_slews = {}
         self.block = self.design.getBlock()
         self.tech_db = self.design.getDb().getTech()
         self.dbu = self.block.getDbUnitsPerMicron()
@@ -138,7 +159,9 @@ class Eco:
         return iterm
 
     def centre(self, thing):
-        """Centre in um of an instance, a pin's instance or a net's driver."""
+        """Centre in um of an instance, a pin's instance, a net's driver, or a point (x, y) in um."""
+        if isinstance(thing, tuple):
+            return thing
         if isinstance(thing, odb.dbNet):
             source = scan_stitch.driver(thing)
             if source is None or isinstance(source, odb.dbBTerm):
@@ -337,8 +360,17 @@ class Eco:
 
     # Edits
 
+    def net_slew(self, net):
+        """Worst slew in ns on a net's pins, or None for a net without pins."""
+        pins = list(net.getITerms())
+        if net.getSigType() in ("POWER", "GROUND") or not pins:
+            return None
+        return max(self.timing.getPinSlew(pin, Timing.Max) for pin in pins) * 1e9
+
     def touch(self, net):
-        if net is not None:
+        """Note a net that the change edits, and its estimated slew before the first edit."""
+        if net is not None and net.getName() not in self.touched:
+            self.base_slews[net.getName()] = self.net_slew(net)
             self.touched[net.getName()] = net
 
     def new_net(self, name):
@@ -353,34 +385,50 @@ class Eco:
         # Lift dont_touch on the spare and the nets for the edit alone, then restore it
         inst = iterm.getInst()
         nets = [other for other in (iterm.getNet(), net) if other is not None]
+        for other in nets:
+            self.touch(other)
         held = [thing for thing in [inst] + nets if thing.isDoNotTouch()]
         for thing in held:
             thing.setDoNotTouch(False)
-        self.touch(iterm.getNet())
         if iterm.getNet() is not None:
             iterm.disconnect()
         iterm.connect(net)
-        self.touch(net)
         for thing in held:
             thing.setDoNotTouch(True)
 
-    def take(self, kind, near, role, clock=None):
-        """Nearest free spare of a kind to the centroid of the given cells, pins or nets."""
-        points = [self.centre(thing) for thing in near]
-        centroid = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    def take(self, kind, near, role, clock=None, inputs=()):
+        """Free spare of a kind that needs the least new wire: the sum of its Manhattan distances to
+        the drivers of its input nets and to the centroid of the given cells, pins or nets, which
+        stand for where its output goes. Without input nets that is the spare nearest the centroid;
+        without a centroid (near empty), the one nearest its inputs' drivers."""
+        sources = [self.centre(net) for net in inputs]
+        points = [self.centre(thing) for thing in near or []]
+        target = None
+        if points:
+            target = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        ends = sources + ([target] if target is not None else [])
+        if not ends:
+            sys.exit(f"{self.label}: {role}: no inputs and no place to take a spare {kind} by")
         candidates = self.spares.get(kind, [])
         if clock is not None:
             candidates = [inst for inst in candidates if self.clock_of(inst) == clock]
         if not candidates:
             sys.exit(f"{self.label}: no free spare {kind}" + (f" on {clock}" if clock else ""))
-        best = min(candidates, key=lambda inst: math.dist(self.centre(inst), centroid))
+
+        def cost(inst):
+            x, y = self.centre(inst)
+            return (sum(abs(x - ex) + abs(y - ey) for ex, ey in ends),
+                    math.dist((x, y), target if target is not None else sources[0]))
+        best = min(candidates, key=cost)
         self.spares[kind].remove(best)
-        distance = math.dist(self.centre(best), centroid)
+        place = self.centre(best)
+        distance = max(abs(place[0] - ex) + abs(place[1] - ey) for ex, ey in ends)
         self.used.append((best, kind, role, distance))
         gates = sum(1 for _, used_kind, _, _ in self.used if used_kind != "flop")
         if gates > GATE_LIMIT:
             sys.exit(f"{self.label}: {gates} spare gates, over the limit of {GATE_LIMIT}")
-        print(f"{self.label}: {role}: {plain(best.getName())} ({kind}) {distance:.1f} um from its logic", flush=True)
+        print(f"{self.label}: {role}: {plain(best.getName())} ({kind}), longest new connection {distance:.1f} um",
+              flush=True)
         return best
 
     def gate(self, kind, inputs, role, near=None, output=None):
@@ -390,7 +438,7 @@ class Eco:
         if set(inputs) != pins:
             sys.exit(f"{self.label}: a {kind} takes {sorted(pins)}, not {sorted(inputs)}")
         nets = [net for net in inputs.values() if net is not LOW]
-        inst = self.take(kind, near or nets, role)
+        inst = self.take(kind, near, role, inputs=nets)
         for name, net in inputs.items():
             if net is LOW:
                 self.keep_low(self.pin(inst, name))
@@ -410,6 +458,64 @@ class Eco:
     def move(self, iterm, net):
         """Move a load pin onto another net."""
         self.connect(iterm, net)
+
+    # Slew before routing
+
+    def estimate_slews(self):
+        """Worst estimated slew in ns at the slow corner of each changed net, from placement
+        parasitics, worst first, as (slew, slew before the change or None for a new net, net). The
+        timing graph is built again first: it does not follow connections that OpenDB changes."""
+        self.tcl("sta::network_changed")
+        self.tcl("estimate_parasitics -placement")
+        slews = []
+        for net in self.touched.values():
+            slew = self.net_slew(net)
+            if slew is not None:
+                slews.append((slew, self.base_slews.get(net.getName()), net))
+        return sorted(slews, key=lambda entry: -entry[0])
+
+    def over(self, entry):
+        """A changed net whose estimate is over SLEW_SHARE of the limit and over its own before the
+        change: one that the base already had that high stands as the base's sign-off passed it."""
+        slew, base, _ = entry
+        return slew > self.slew_limit and (base is None or slew > base + 0.01)
+
+    def repeat(self, net):
+        """Put the loads of a net that lie farther than REPEATER_REACH from its driver behind a pair
+        of spare inverters: the first beside the driver, the second halfway to those loads."""
+        source = scan_stitch.driver(net)
+        if not isinstance(source, odb.dbITerm):
+            return False
+        origin = self.centre(source.getInst())
+        far = [pin for pin in scan_stitch.loads(net)
+               if sum(abs(a - b) for a, b in zip(self.centre(pin), origin)) > REPEATER_REACH]
+        if not far:
+            return False
+        points = [self.centre(pin) for pin in far]
+        end = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        name = re.sub(f"^{self.label}_", "", plain(net.getName())).replace("[", "_").replace("]", "").replace(".", "_")
+        first = self.gate("inv", {"A": net}, f"{name}_repeat_n", [origin])
+        halfway = ((origin[0] + end[0]) / 2, (origin[1] + end[1]) / 2)
+        second = self.gate("inv", {"A": first}, f"{name}_repeat", [halfway])
+        for pin in far:
+            self.move(pin, second)
+        print(f"{self.label}: {len(far)} loads of {plain(net.getName())} put behind a repeater", flush=True)
+        return True
+
+    def repair_slew(self):
+        """Estimate the slew of every changed net; where one is over SLEW_SHARE of the limit, put its
+        far loads behind a repeater and estimate again. Stop before routing if that does not serve."""
+        for attempt in range(4):
+            self.slews = self.estimate_slews()
+            over = [entry for entry in self.slews if self.over(entry)]
+            for entry in self.slews[:5]:
+                print(f"{self.label}: estimated slew {describe_slew(entry)}", flush=True)
+            if not over:
+                return
+            if attempt == 3 or not any([self.repeat(net) for _, _, net in over]):
+                break
+        sys.exit(f"{self.label}: estimated slew over {self.slew_limit:.3f} ns on " +
+                 ", ".join(describe_slew(entry) for entry in over))
 
     # Routing and results
 
@@ -438,7 +544,14 @@ class Eco:
     def route(self, output_odb, reports):
         """Route the touched nets alone: drop their wires and finish the global route here, then route
         in detail in fresh sessions of flow/respin/route.py until the result is clean."""
+        self.repair_slew()
         self.check_loops()
+        if os.environ.get("ECO_PLAN_ONLY"):
+            # Spares, nets and slew estimate only, for a look before a route
+            self.result = {"rounds": 0, "rerouted": [], "li1_added": 0, "li1_removed": 0, "li1_outside": [],
+                           "violations": "not routed", "antennas": "not routed"}
+            self.plan_only = True
+            return
         for net in self.touched.values():
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
@@ -487,17 +600,22 @@ class Eco:
 
     def finish(self, output_odb, report_file):
         result = self.result
+        if getattr(self, "plan_only", False):
+            report_file += ".plan"
         gates = [entry for entry in self.used if entry[1] != "flop"]
         flops = [entry for entry in self.used if entry[1] == "flop"]
         kinds = Counter(kind for _, kind, _, _ in self.used)
         worst = max((distance for _, _, _, distance in self.used), default=0.0)
         lines = [f"{self.label}: {len(gates)} spare gates and {len(flops)} spare flops "
                  f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
-                 f"worst distance {worst:.1f} um",
+                 f"longest new connection {worst:.1f} um (Manhattan, from a spare to an input's driver or to "
+                 f"where its output goes)",
                  "",
-                 f"{'spare':24s} {'kind':6s} {'distance_um':>11s}  role"]
+                 f"{'spare':24s} {'kind':6s} {'longest_um':>10s}  role"]
         for inst, kind, role, distance in self.used:
-            lines.append(f"{plain(inst.getName()):24s} {kind:6s} {distance:11.1f}  {role}")
+            lines.append(f"{plain(inst.getName()):24s} {kind:6s} {distance:10.1f}  {role}")
+        lines += ["", f"estimated slew before routing (ss, placement parasitics), limit {self.slew_limit:.3f} ns:"]
+        lines += [f"  {describe_slew(entry)}" for entry in self.slews[:10]]
         lines += ["", f"nets changed: {len(self.touched)}"]
         lines += [f"  {plain(name)}" for name in sorted(self.touched)]
         lines += ["", f"routing rounds: {result['rounds']}"]
@@ -513,6 +631,8 @@ class Eco:
         print(text, flush=True)
         with open(report_file, "w") as handle:
             handle.write(text)
+        if getattr(self, "plan_only", False):
+            sys.exit(f"{self.label}: plan only (ECO_PLAN_ONLY), nothing routed or written")
         os.replace(self.work, output_odb)
         print(f"{self.label}: wrote {output_odb}", flush=True)
         if result["violations"] or result["antennas"] or result["li1_outside"]:
@@ -543,6 +663,21 @@ def cell_functions(path):
     if not functions:
         sys.exit(f"eco: no cell functions in {path}")
     return {cell: pins for cell, pins in functions.items() if pins}
+
+
+def describe_slew(entry):
+    slew, base, net = entry
+    before = "new net" if base is None else f"{base:.3f} ns before the change"
+    return f"{slew:.3f} ns on {plain(net.getName())} ({before})"
+
+
+def max_transition(sdc):
+    """The design's max transition in ns from an SDC."""
+    with open(sdc) as handle:
+        found = re.findall(r"^set_max_transition\s+([0-9.]+)\s+\[current_design\]", handle.read(), re.M)
+    if len(found) != 1:
+        sys.exit(f"eco: {sdc} sets the design's max transition {len(found)} times, not once")
+    return float(found[0])
 
 
 def evaluate(function, values):
