@@ -209,11 +209,17 @@ was made.
        buffers: on the closure base ``signoff run --only electrical`` of Change 1 found no slew miss
        (six pins at 0.58 ns before). Change 2's nets are judged by the electrical check of the respin's
        sign-off. Open: on the second release run's base the respin's sign-off failed electrical with
-       11 pins over 0.5 ns at ss (runs/release_run_2.rst): ``_34217_`` from ``_72854_`` to
+       11 pins over 0.5 ns at ss (run record *Second release run*): ``_34217_`` from ``_72854_`` to
        ``spare_292_mux2/A1`` 1.022 ns, ``_34167_`` from ``_72776_`` to ``spare_292_mux2/S`` 0.837 ns,
        and ``spare_423_q`` to ``spare_420_nand2/B`` and the scan input of ``u_regs.irq_status``
-       0.606 ns. The MUX2 sits 130 um from the decode that it taps, and the script neither places the
-       gates by their inputs nor estimates the new nets' slew before routing.
+       0.606 ns. The MUX2 sat 130 um from the decode that it taps, and the script neither placed the
+       gates by their inputs nor estimated the new nets' slew before routing. Fixed in the scripts
+       (commit c7addf2): each gate is taken where the sum of its distances to its inputs' drivers
+       and to its loads is least, every changed net's slew is estimated at ss before routing, and a
+       net over 0.45 ns gets its far loads behind a pair of spare inverters. On the same base both
+       revisions then ended SIGNOFF PASS (30 passed each) with electrical 19 of 19, the worst
+       changed net at 0.429 ns (Change 1) and 0.368 ns (respin) on sign-off's parasitics at ss
+       (run record *Respin with slew-aware spare picks on the second release base*).
    * - U2
      - The current spare script places two ``aclk`` spare flops, both near the middle of the register
        file (y of about 1,000 um), while the register file runs from y = 687 to 1,236 um along the east
@@ -228,7 +234,7 @@ was made.
        nearest ``aclk`` spare flop is 65 um from ``irq``, so Change 2 still finds its flop, at the cost
        of longer nets (U1). The cover is the first change for a next base.
      - Fixed in the base of the release run: ``flow/spares.py`` covers every ``aclk`` flop within
-       53 um again (8 ``aclk`` clusters), and the spares are fixed on free sites (runs/release_run.rst).
+       53 um again (8 ``aclk`` clusters), and the spares are fixed on free sites (run record *Release run*).
        The floorplan check still asks only for a spare flop on ``aclk``, not for its distance.
    * - U3
      - The Change 1 database of an earlier run fails the layout XOR through li1: one li1 sliver of
@@ -256,7 +262,7 @@ was made.
      - Keep the hops short (U1). Where a long hop stays, end it with a jump to the next layer beside the
        gate input, which adds no cell.
      - the change scripts' own antenna count, which fails the run; the antenna check of each
-       revision's sign-off. On the first release candidate (runs/respin_run.rst) Change 2 left
+       revision's sign-off. On the first release candidate (run record *Respin run on the release run's base*) Change 2 left
        two antenna violations after four rounds, on ``spare_423_q`` into the scan input of
        ``u_regs.irq_status`` and on ``_34217_`` into ``_72855_/A3``. Routed again on met1 and met2
        alone, both kept the met2 side-area ratios 711 and 431 against 400: the global router's
@@ -267,7 +273,7 @@ was made.
        scripts now climb each pin to met4 in its own gcell and join the columns by a met3 bus in a
        row at least one gcell clear of every pin's, so a gate sees only its own gcell below met4;
        on that database the round ended with 0 routing and 0 antenna violations
-       (runs/tree_fix_base.rst).
+       (run record *Base with the clock tree fix*).
    * - U5
      - The specification (Scan and spare cells) still gives clusters of two NAND2, two NOR2 and two
        inverters, 403 clusters and 5.3% of the cell area, and the README and the pending list give 418
@@ -326,13 +332,26 @@ was made.
        net's via first), and ``flow/respin.mk`` runs the change again without it, three tries at most.
        On that database the first two tries gave up ``spare_302_mux2`` and then ``spare_116_mux2`` and
        still changed li1 at ``u_regs.write_index[0]``; the run on the release base is in
-       runs/respin_run.rst. A change that must tap a crowded flop's output may need to tap another
+       the run record *Respin run on the release run's base*. A change that must tap a crowded flop's output may need to tap another
        load of the same net; that is not automated. On the second release run's base
-       (runs/release_run_2.rst) Change 1 left one to three such vias in each of its three tries and
+       (run record *Second release run*) Change 1 left one to three such vias in each of its three tries and
        stopped; in try 1 it was a removed via of ``ldpc_converged``, the change's own net, with no new
        via near it. Appended to the net's wire again, the via broke the met1 minimum area (its pad
        alone is under the rule). The scripts now put such a via back on the net that holds its pin,
        with a 0.3 um met1 stub, after each round's route, and a design-rule check of its
        surroundings (``drt::check_drc``) decides: on try 1's database it gave 0 markers and 0 li1
-       changes (runs/release_run_2.rst).
+       changes (run record *Second release run*).
      - the change scripts' li1 check, which fails the try; the layout XOR of each revision
+   * - U10
+     - The slew repair of the change scripts puts every load farther than 40 um from an over-limit
+       net's driver behind a pair of spare inverters, base loads included, and takes the nearest free
+       inverter wherever it is. In the respin of the slew fix, ``status_decoded`` got its repeater
+       82.6 um from its driver (the inverter nearer to it was used by Change 1), and the base's
+       ``u_regs.sample_decoded/D``, a register on ``aclk`` that samples the controller's status, now
+       reads that signal through two inverters and their new wire (the second inverter's longest
+       connection is 104.8 um).
+     - minor
+     - Kept: the function is the same and the path has slack. A NAND2 or NOR2 with both inputs on
+       the net would serve as the first inverter where no inverter is near; not written.
+     - equiv, crossings and slack of the respin's sign-off, which pass (run record *Respin with
+       slew-aware spare picks on the second release base*)

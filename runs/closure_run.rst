@@ -1,7 +1,7 @@
 Closure run: slew, spare pool and clock tree
 ============================================
 
-The full run at the frozen outline (runs/full_run.rst) failed sign-off on slew alone: 2,668 pins over
+The full run at the frozen outline (run record *Full run at the frozen outline*) failed sign-off on slew alone: 2,668 pins over
 the SDC's 0.5 ns at ss_100C_1v60, worst 1.442 ns at ``u_slot0.u_macro/din0[14]``. This run fixes the
 slew at its causes, rebuilds the spare pool and balances the register tree, on the same RTL, outline
 and constraints. It started from the floorplan (the tap change), every stage at 8 threads, and ended

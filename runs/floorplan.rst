@@ -49,7 +49,7 @@ between the slot buffers measures 100.96 um, the one above ``u_slot1`` 99.30 um,
 channels 41.12 um and 45.80 um.
 
 At RTL freeze the outline was derived again from the cell area of a routed database at 1,530 um
-(621,516 um2 with the clock tree, hold buffers and diodes, runs/signoff_trial.rst), and the die grew to
+(621,516 um2 with the clock tree, hold buffers and diodes; run record *Sign-off trial on the routed trial database*), and the die grew to
 1,553 um. The derivation is in the specification (Floorplan). The figures above describe the earlier
 1,495 and 1,530 um dies.
 

@@ -3,8 +3,8 @@ Release run: a clean clone to sign-off
 
 This run built the base from a clean clone of the repository into an empty build folder, every
 stage at 8 threads, with an empty ``HOME``, and ended in ``make signoff SIGNOFF_FLAGS=--record``. It
-carries three changes since the closure run (runs/closure_run.rst): the SRAM output guides of the ECO
-round (runs/sram_output_guides.rst), spares fixed on free sites with ``aclk`` clusters along the
+carries three changes since the closure run (run record *Closure run*): the SRAM output guides of the ECO
+round (run record *SRAM output detour*), spares fixed on free sites with ``aclk`` clusters along the
 whole register file, and an ECO round for hold in scan shift mode.
 
 .. image:: final_layout.png
@@ -141,4 +141,4 @@ README.
 The respin on this base
 -----------------------
 
-See runs/respin_run.rst.
+See the run record *Respin run on the release run's base*.

@@ -3,7 +3,7 @@ Second release run: one make signoff from a clean clone
 
 The run built the base and both respin revisions from a clean clone of the repository into an empty
 build folder, every base stage at 8 threads, with ``make signoff SIGNOFF_FLAGS=--record``. Since the
-first release run (runs/release_run.rst) the flow carries the fixes of runs/tree_fix_base.rst: the
+first release run (run record *Release run*) the flow carries the fixes of the run record *Base with the clock tree fix*: the
 clock tree stage keeps a spare flop's clock on its own tree, each ECO round routes in a session of
 its own and starts again after DRT-1231, a resize that cannot grow in its row is undone and its
 output buffered, and the change scripts route a net over an antenna ratio along a comb of guides.
@@ -21,7 +21,7 @@ their thread count in ``flow/respin.mk``, the design review and run records):
 ================= ================================================================================
 commit            what it changed, and when
 ================= ================================================================================
-1baf42f           the antenna comb with a met3 bus a row clear of the pins (runs/tree_fix_base.rst);
+1baf42f           the antenna comb with a met3 bus a row clear of the pins (run record *Base with the clock tree fix*);
                   pulled at 14:34, during the base's functional ECO round
 cbb2d97           change scripts at 8 threads instead of 4; pulled at 14:41, during the shift round
 ================= ================================================================================
@@ -33,7 +33,7 @@ the last session; the first stopped on DRT-1231 and was started again), extracti
 and its route 597, final database 14, GDS 10, hand-off views about 120. About 93 minutes from an
 empty folder to the hand-off views; sign-off, the own checks and the respin then ran side by side.
 
-The base reproduced the tree-fix base of runs/tree_fix_base.rst exactly: its routed database and the
+The base reproduced the base of the run record *Base with the clock tree fix* exactly: its routed database and the
 functional ECO round's database are byte-identical to that build's, and its placed DEF has the same
 MD5 sum (299334fc98e8db95b735d4f428d1cfbb).
 

@@ -1,7 +1,7 @@
 Respin run on the release run's base
 ====================================
 
-``make signoff`` of the release run (runs/release_run.rst) went on to ``make signoff-respin``: the
+``make signoff`` of the release run (run record *Release run*) went on to ``make signoff-respin``: the
 change scripts ran on the signed-off base, each at 4 threads, at commit 2666ec7. Earlier runs of the
 scripts on the closure run's base found the faults entered as design review rows U3, U4, U8 and U9;
 they are summarized at the end.
@@ -43,7 +43,7 @@ the script's own via check after a second round. Sign-off of this revision and i
 Change 1 is signed off on the release base with every layer through li1 identical to it. The sign-off
 ran by hand in the release run's folder, after the respin stage of ``make signoff-respin`` had been
 stopped (below); ``record`` wrote its figures to runs/signoff.csv. ``signoff run --release`` on it then ended ``SIGNOFF PASS ppmd_change1: 30 passed``
-(runs/release_run.rst).
+(run record *Release run*).
 
 Change 2
 --------

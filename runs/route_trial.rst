@@ -57,4 +57,4 @@ but its clock slew was not measured.
 
 The trial route was later finished outside ``build/ppmd``: 0 router violations after the first
 pass and three antenna rounds, 7 antenna nets left, and 4 after a further repair, in 118 minutes
-with 4 threads. The sign-off run on it is recorded in runs/signoff_trial.rst.
+with 4 threads. The sign-off run on it is recorded in the run record *Sign-off trial on the routed trial database*.

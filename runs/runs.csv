@@ -9,7 +9,7 @@ place_7,placed,63123,561436,43.7,2.779,0.0,0.0,0.05,0,0,11.8,die 35 um taller fo
 route_trial_cts,cts,65834,604270,,1.031,0.0,0.0,0.098,,,,trial of the back-end stages on placement run 7; 706 hold buffers
 route_trial_groute,global_route,68836,620325,,0.499,0.0,0.0,0.069,0,,,trial; 24 antenna violations before diodes
 route_trial_droute,detail_route,,,,,,,,,0,118,trial; 0 router violations and 4 antenna nets after three antenna rounds and a fourth repair (4 threads)
-signoff_trial,signoff,,621516,46.7,1.333,0.0,0.0,0.023,0,0,19,trial route on the 1530 um die; failed rtl structure antenna electrical record (runs/signoff_trial.rst)
+signoff_trial,signoff,,621516,46.7,1.333,0.0,0.0,0.023,0,0,19,trial route on the 1530 um die; failed rtl structure antenna electrical record (run record *Sign-off trial on the routed trial database*)
 full_1530,detail_route (stopped),69124,621970,,-1.110,-1.110,-2.646,-0.106,0,,,same scripts on the 1530 um die; groute missed setup; stopped once the outline was derived
 full_1553_placed,placed,63309,563255,42.3,2.761,0.0,0.0,0.048,0,0,14,die 1553 um from the 45% rule; chains end on reset flops
 full_1553_cts,cts,65508,603560,,1.321,0.0,0.0,0.100,,,3,tree without wire rule; 460 hold buffers
@@ -17,21 +17,21 @@ full_1553_groute,global_route,68747,617300,,1.171,0.0,0.0,0.054,0,,5,15 antennas
 full_1553_droute,detail_route,,,,,,,,,0,60,10 antenna nets left (9 into SRAM din0)
 full_1553_signoff_before_eco,signoff,71023,623050,,1.232,0.0,0.0,0.037,0,0,18,failed antenna (10) and slew (2389 pins at ss)
 full_1553_eco_1,signoff (stopped after the timing checks),,,,,,,,,,,ECO with slew and setup repair: worst slew 4.8 ns; 15 cap misses; 37 untapped cells; discarded
-full_1553,signoff,71177,623488,45.2,1.233,0.0,0.0,0.057,0,0,18,final; failed electrical only (slew 2668 pins at ss; pending) (runs/full_run.rst)
+full_1553,signoff,71177,623488,45.2,1.233,0.0,0.0,0.057,0,0,18,final; failed electrical only (slew 2668 pins at ss; pending) (run record *Full run at the frozen outline*)
 closure_groute_1,global_route (stopped),,,,,,,,,,,"SRAM input buffers, margins; CTS moved spare clock pins; groute: rebuffered read data nets, 60 fF on an SRAM output estimate"
 closure_groute_2,cts,,,,,,,,,,,"three delay stages off the ungated register tree overshot (-0.248 ns): 610 hold buffers; threshold set to half a stage"
 closure_groute_3,global_route (failed),,,,,,,,,,,"ODB-0373: antenna repair refused a dont_touch read data net; antenna repair now opens them"
 closure_b_aclk_cover,detail_route (stopped),67609,650025,,1.151,0.0,0.0,0.059,0,,,"8 aclk spare clusters (review U2); stopped so that one base could reach sign-off"
-closure,signoff,,650267,46.8,1.449,0.0,0.0,0.054,0,0,18,"SIGNOFF OPEN: one SRAM output capacitance (pending); slew clean (runs/closure_run.rst)"
-respin_1,change2 (in progress),,,,,,,,,,,"Change 1: 4 spare gates, 0 violations; Change 2 routing when landed (runs/respin_run.rst)"
-sram_output_guides,eco (partial sign-off),,650267,46.8,1.449,0.0,0.0,0.054,0,0,5,"closure base: dout1[0] guided along its pins, 33 um of wire; electrical and slack pass (runs/sram_output_guides.rst)"
-release,signoff,67721,650167,46.8,1.456,0.0,0.0,0.051,0,0,95,"clean clone; spares fixed, aclk cover, ECO slew and shift-hold rounds; SIGNOFF PASS; own check chain_clocks fails (runs/release_run.rst)"
-release_cts_fix,eco (failed),,,,1.165,0.0,0.0,0.054,0,,,"cts.tcl keeps moved spare clock pins on their own tree; ECO round stopped on DRT-1231; slack at global route (runs/release_run.rst)"
-respin_2,change2 (failed),,,,,,,,,,,"release base: Change 1 6 gates clean; Change 2 2 antenna and 1 li1 via left in 3 tries (runs/respin_run.rst)"
-tree_fix_eco_1,eco (failed),,,,1.390,0.0,0.0,0.004,0,20,,"tree fix base; ECO stopped on DRT-1231, same-session retry kept 20 shorts (runs/tree_fix_base.rst)"
-tree_fix_base,signoff,,649957,46.7,1.483,0.0,0.0,0.054,0,0,,"ECO route in its own session after DRT-1231; SIGNOFF FAIL: slew 0.5575 ns at _63934_/Y (resize legalized 35 um away); chain_clocks passes (runs/tree_fix_base.rst)"
-antenna_comb,change2 route round,,,,,,,,,0,,"release run's Change 2 state: comb of guides clears both met2 side-area antennas (711, 431 -> 0) (runs/tree_fix_base.rst)"
-tree_fix_buffer,eco + electrical,,,,1.488,0.0,0.0,0.054,0,0,,"resize undone where the row is full, output buffered by a buf_1 beside it; electrical 19 of 19 and slack 45 of 45 pass (runs/tree_fix_base.rst)"
-release_2,signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,93,"clean clone of 9fba638; base SIGNOFF PASS (28), --release PASS (29); own checks 32 passed, 1 open (spare_share) (runs/release_run_2.rst)"
-respin_3,change1 (failed),,,,,,,,,0,,"release run 2 base: Change 1 clean of routing and antennas in 3 tries, each left 1 to 3 vias that change li1; respin not built (runs/release_run_2.rst)"
-respin_4,respin signoff (electrical failed),67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,,"release run 2 base, make signoff-respin at 0364d67: Change 1 SIGNOFF PASS (29), XOR clean; respin 28 passed, electrical failed (11 pins, worst 1.022 ns); XOR, scan, xcheck pass (runs/release_run_2.rst)"
+closure,signoff,,650267,46.8,1.449,0.0,0.0,0.054,0,0,18,"SIGNOFF OPEN: one SRAM output capacitance (pending); slew clean (run record *Closure run*)"
+respin_1,change2 (in progress),,,,,,,,,,,"Change 1: 4 spare gates, 0 violations; Change 2 routing when landed (run record *Respin run on the release run's base*)"
+sram_output_guides,eco (partial sign-off),,650267,46.8,1.449,0.0,0.0,0.054,0,0,5,"closure base: dout1[0] guided along its pins, 33 um of wire; electrical and slack pass (run record *SRAM output detour*)"
+release,signoff,67721,650167,46.8,1.456,0.0,0.0,0.051,0,0,95,"clean clone; spares fixed, aclk cover, ECO slew and shift-hold rounds; SIGNOFF PASS; own check chain_clocks fails (run record *Release run*)"
+release_cts_fix,eco (failed),,,,1.165,0.0,0.0,0.054,0,,,"cts.tcl keeps moved spare clock pins on their own tree; ECO round stopped on DRT-1231; slack at global route (run record *Release run*)"
+respin_2,change2 (failed),,,,,,,,,,,"release base: Change 1 6 gates clean; Change 2 2 antenna and 1 li1 via left in 3 tries (run record *Respin run on the release run's base*)"
+tree_fix_eco_1,eco (failed),,,,1.390,0.0,0.0,0.004,0,20,,"tree fix base; ECO stopped on DRT-1231, same-session retry kept 20 shorts (run record *Base with the clock tree fix*)"
+tree_fix_base,signoff,,649957,46.7,1.483,0.0,0.0,0.054,0,0,,"ECO route in its own session after DRT-1231; SIGNOFF FAIL: slew 0.5575 ns at _63934_/Y (resize legalized 35 um away); chain_clocks passes (run record *Base with the clock tree fix*)"
+antenna_comb,change2 route round,,,,,,,,,0,,"release run's Change 2 state: comb of guides clears both met2 side-area antennas (711, 431 -> 0) (run record *Base with the clock tree fix*)"
+tree_fix_buffer,eco + electrical,,,,1.488,0.0,0.0,0.054,0,0,,"resize undone where the row is full, output buffered by a buf_1 beside it; electrical 19 of 19 and slack 45 of 45 pass (run record *Base with the clock tree fix*)"
+release_2,signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,93,"clean clone of 9fba638; base SIGNOFF PASS (28), --release PASS (29); own checks 32 passed, 1 open (spare_share) (run record *Second release run*)"
+respin_3,change1 (failed),,,,,,,,,0,,"release run 2 base: Change 1 clean of routing and antennas in 3 tries, each left 1 to 3 vias that change li1; respin not built (run record *Second release run*)"
+respin_4,respin signoff (electrical failed),67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,,"release run 2 base, make signoff-respin at 0364d67: Change 1 SIGNOFF PASS (29), XOR clean; respin 28 passed, electrical failed (11 pins, worst 1.022 ns); XOR, scan, xcheck pass (run record *Second release run*)"

@@ -1,7 +1,7 @@
 Sign-off trial on the routed trial database
 ===========================================
 
-The routed database of the back-end trial (runs/route_trial.rst), finished after three antenna rounds
+The routed database of the back-end trial (run record *Back-end trial*), finished after three antenna rounds
 with 0 router violations and 4 antenna violations, was filled, written to DEF and streamed to GDS with
 ``flow/finish.tcl`` and ``flow/stream_gds.py``, and ``signoff run`` was made on it with every check, in
 both modes and at all three corners. The database comes from placement run 7, whose scan chain 0 still
@@ -46,7 +46,7 @@ Both were taken up by an ECO stage on the routed database (``flow/eco.tcl``), wh
 parasitics that ``flow/extract.tcl`` writes with sign-off's rules in a session of its own. Its first
 version, tried on this database, buffered 4 SRAM inputs, resized 133 cells, added 50 slew buffers and
 26 hold buffers and rerouted 571 nets. Its detailed route stalled at 28 markers and was stopped. The
-round that the flow keeps is described in runs/full_run.rst. An earlier try extracted inside the ECO
+round that the flow keeps is described in the run record *Full run at the frozen outline*. An earlier try extracted inside the ECO
 session, and the router then stopped on wires that the extraction had reordered:
 
 .. code-block:: text

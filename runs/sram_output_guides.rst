@@ -1,7 +1,7 @@
 SRAM output detour: guides along the pins
 =========================================
 
-The closure run (runs/closure_run.rst) left one electrical miss: ``u_post0.u_macro/dout1[0]`` carried
+The closure run (run record *Closure run*) left one electrical miss: ``u_post0.u_macro/dout1[0]`` carried
 37.72 fF at ss_100C_1v60 against the SRAM's 27.56 fF, in both modes and at every corner. This record
 covers the trial that found the cause and the ECO round that fixed it on the closure run's database.
 
@@ -60,4 +60,4 @@ incremental global route. The ECO stage ran again on the closure run's routed da
 
 Every electrical item passes; the one failure is the pending row that no longer has a miss under it,
 and the row was removed. Setup and hold are those of the closure run. This was a partial run (only two
-groups), not a sign-off; the release run (runs/release_run.rst) carries the fix through the whole flow.
+groups), not a sign-off; the release run (run record *Release run*) carries the fix through the whole flow.

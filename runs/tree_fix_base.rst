@@ -1,7 +1,7 @@
 Base with the clock tree fix: ECO restart, a resize moved away, and the Change 2 antenna fix
 ============================================================================================
 
-This record covers the runs that led from the release run (runs/release_run.rst) to the flow of the
+This record covers the runs that led from the release run (run record *Release run*) to the flow of the
 second release run. All ran at 8 threads for the base stages and 4 for the change scripts, in a
 build folder of their own that held the release run's flow from synthesis through placement (the
 same content, so those stages did not rerun).
@@ -112,7 +112,7 @@ cell; the restart in a new session clears it each time.
 Change 2: a comb of guides for a net over an antenna ratio
 ----------------------------------------------------------
 
-On the database that the release run's Change 2 left (runs/respin_run.rst), its two antenna nets
+On the database that the release run's Change 2 left (run record *Respin run on the release run's base*), its two antenna nets
 were routed again in a scratch copy:
 
 * with the global router's incremental mode, restricted to met3 and met4: the guides came back
@@ -138,5 +138,5 @@ ratio was 619; with the bus a gcell row clear of every pin's (commit 42f470c):
    eco1: round 5: 16 vias onto li1 added and 9 removed, 1 change the li1 mask
    eco1: round 5: 0 routing and 0 antenna violations
 
-The base fixes are in the flow as of commit 9fba638; the second release run (runs/release_run_2.rst)
+The base fixes are in the flow as of commit 9fba638; the second release run (run record *Second release run*)
 builds the base and both revisions from a clean clone of that commit.

@@ -15,30 +15,25 @@ the base's.
 
 ![Final layout of the base, met1 to met4 (second release run)](runs/final_layout.png)
 
-**Status: the base and Change 1 are signed off; the respin (both changes) is not.** The second release run
-(runs/release_run_2.rst) built the base from a clean clone into an empty build folder with one
-`make signoff` of commit 9fba638: `SIGNOFF PASS ppmd: 28 passed` (`signoff run --record`), and
-`signoff run --release` on the same base then ended `SIGNOFF PASS ppmd: 29 passed`. The project's own checks
-of the same database pass every item but one open target (`check_floorplan: 32 passed, 1 open, 0
-failed`; scan shift 9 passed; four-state reset check XCHECK PASS). The open target is the spare
-pool's share, 4.12% of the cell area against the requirements' 3%, missed by three well-founded
-attempts (`signoff/pending`, `spare_share`). The clone's checkout was moved forward twice while the
-base's ECO round ran, by commits that change only the respin's change scripts, their thread count, the design review and run records (the
-record lists them); every base stage ran with the flow files of the cloned commit, 9fba638.
-Change 1 is signed off on this base; the respin is not. In the run's `make signoff` (commit
-cbb2d97) Change 1 routed clean of routing and antenna violations in each of three tries, but each
-left vias onto li1 that change the mask (design review U9), so it stopped. The scripts now put such
-a via back on its pin's net with a met1 stub, judged by a design-rule check (commit 0364d67), and
-`make signoff-respin` ran again in the same folder: Change 1 used 6 spare gates in one try and
-ended `SIGNOFF PASS ppmd_change1: 29 passed` (placement, base layers and pins frozen against the
-base; no cell added, removed, resized or moved), with the layout XOR through li1 clean;
-`signoff run --release` on it then ended `SIGNOFF PASS ppmd_change1: 30 passed`. Change 2
-on it routed with 14 spare gates and one `aclk` spare flop, 0 routing and 0 antenna violations and
-li1 kept, but the respin's sign-off fails `electrical`: 11 pins over the 0.5 ns slew limit at ss,
-worst 1.022 ns, on three nets that the change drives 130 to 190 um from spares of size 1 (design
-review U1; runs/release_run_2.rst). The respin is otherwise clean: its sign-off passes every other check (28 passed,
-with frozen, equiv, goals, DRC and LVS), its layout XOR through li1 is clean, and its scan shift
-(9 passed) and four-state reset check (XCHECK PASS) pass.
+**Status: the base, Change 1 and the respin (both changes) are each signed off.** The second
+release run (run record *Second release run*) built the base from a clean clone into an empty build folder
+with one `make signoff` of commit 9fba638: `SIGNOFF PASS ppmd: 28 passed` (`signoff run --record`),
+and `signoff run --release` on the same base then ended `SIGNOFF PASS ppmd: 29 passed`. The
+project's own checks of the same database pass every item but one open target (`check_floorplan: 32
+passed, 1 open, 0 failed`; scan shift 9 passed; four-state reset check XCHECK PASS). The open target
+is the spare pool's share, 4.12% of the cell area against the requirements' 3%, missed by three
+well-founded attempts (`signoff/pending`, `spare_share`).
+On that base, with the change scripts of commit c7addf2, which take each spare by the wire to its
+inputs and loads and estimate every changed net's slew before routing (design review U1),
+`make signoff-respin` built both revisions in one try each (run record *Respin with slew-aware spare picks on the second release base*): Change 1 with 8
+spare gates ended `SIGNOFF PASS ppmd_change1: 30 passed`, and the respin, Change 2 on Change 1 with
+19 spare gates and one `aclk` spare flop, ended `SIGNOFF PASS ppmd_respin: 30 passed` (placement,
+base layers and pins frozen against the base; no cell added, removed, resized or moved; 0 pins over
+the slew limit at every corner). The layout XOR through li1 of each against the base is clean, and
+the respin's scan shift (9 passed) and four-state reset check (XCHECK PASS) pass.
+`signoff run --release` has passed on the base (29 passed) and on an earlier Change 1 (30 passed,
+run record *Second release run*); it has not yet run on these two revisions, and no single `make signoff`
+from one commit has yet built all three.
 
 ## RTL freeze
 
@@ -50,27 +45,27 @@ and is a goal on `die_area_um2` in the locked limits (`signoff/ppmd.limits.toml`
 ## Targets and results
 
 Each figure names the run that produced it. "Release run 2" is the base built from a clean clone of
-commit 9fba638 (runs/release_run_2.rst, sign-off figures in runs/signoff.csv); "respin run 2" is the
-`make signoff-respin` on its final database, run again in the same folder at commit 0364d67. Paths through the SRAMs are
+commit 9fba638 (run record *Second release run*, sign-off figures in runs/signoff.csv); "respin run 3" is the
+`make signoff-respin` on its final database, run again in the same folder at commit c7addf2 (run record *Respin with slew-aware spare picks on the second release base*). Paths through the SRAMs are
 estimates, since the SRAMs have a typical timing view only, which sign-off derates by 10%.
 
 | target | requirement | base | Change 1 | respin (both changes) | run |
 |---|---|---|---|---|---|
-| core clock, all corners, both modes | 13.333 ns | setup +1.488 ns at ss_100C_1v60, TNS 0 | setup +1.488 ns | setup +1.488 ns | release run 2, respin run 2 |
-| hold | 0 or better | +0.054 ns at ff_n40C_1v95 (both modes) | +0.054 ns | +0.054 ns | release run 2, respin run 2 |
-| slew and capacitance | 0.5 ns (SDC and SRAM inputs), Liberty limits | 0 pins over at every corner | 0 pins over | 11 pins over 0.5 ns at ss, worst 1.022 ns (`spare_292_mux2/A1`); 3 at tt | release run 2, respin run 2 |
+| core clock, all corners, both modes | 13.333 ns | setup +1.488 ns at ss_100C_1v60, TNS 0 | setup +1.488 ns | setup +1.488 ns | release run 2, respin run 3 |
+| hold | 0 or better | +0.054 ns at ff_n40C_1v95 (both modes) | +0.054 ns | +0.054 ns | release run 2, respin run 3 |
+| slew and capacitance | 0.5 ns (SDC and SRAM inputs), Liberty limits | 0 pins over at every corner | 0 pins over; worst changed net 0.429 ns at ss | 0 pins over; worst changed net 0.368 ns at ss | release run 2, respin run 3 |
 | throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles (bench) | 5,341 cycles (bench) | bench `test=workload`, respin bench |
 | utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (649,956 um2 in 1,388,202 um2) | same cells | same cells | release run 2, `flow/check_floorplan.py` |
 | outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | same | release run 2 |
 | spare pool | 3% of cell area, every spot within 60 um of each kind | 4.12% (427 clusters of six cells, fixed in place; open, three attempts); NAND2 59.4 um, NOR2 58.2, inverter 58.1, MUX2 58.2, XOR2 59.5, flop 57.3 um | the base's pool | the base's pool | release run 2, `flow/check_floorplan.py` |
-| spare gates a change | at most 30, no cell added or moved | | 6 gates chosen in each try (2 NAND2, 2 NOR2, 2 inverters), worst 50.4 to 57.5 um from their logic; no try kept li1 | 6 gates (2 NAND2, 2 NOR2, 2 inverters), worst 50.4 um from their logic, one try | 14 gates and one `aclk` flop (3 inverters, 5 MUX2, 1 NAND2, 4 NOR2, 1 XOR2), worst 40.4 um
-| layers through li1 | identical to the base | | not built (the script's own li1 check stopped each try) | identical (layout XOR PASS, 33 layers) | identical (layout XOR PASS, 33 layers)
-| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 124, all traced and shifted (9 passed), every chain on one clock |  | all 8 chains traced and shifted (9 passed)
-| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks |  | XCHECK PASS
-| cells | about 37,000 (estimate) | 49,350 after synthesis | same | | `runs/synth_cells.rst` |
+| spare gates a change | at most 30, no cell added or moved | | 8 gates (2 NAND2, 2 NOR2, 4 inverters, two of them a repeater), one try; 0 cells added, removed, resized or moved | 19 gates (8 inverters, 6 of them repeaters, 6 MUX2, 4 NOR2, 1 XOR2) and one `aclk` flop, one try; 0 cells added, removed, resized or moved | respin run 3 |
+| layers through li1 | identical to the base | | identical (layout XOR PASS, 33 layers) | identical (layout XOR PASS, 33 layers) | respin run 3 |
+| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 124, all traced and shifted (9 passed), every chain on one clock |  | all 8 chains traced and shifted (9 passed) | release run 2, respin run 3 |
+| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks |  | XCHECK PASS | release run 2, respin run 3 |
+| cells | about 37,000 (estimate) | 49,350 after synthesis | same | | run record *Cells after synthesis* |
 | static IR drop | 3% per rail | 0.09% (1.54 mV), fed from every met5 strap | | | release run 2 |
 | power | none | 113.4 mW on the workload at tt_025C_1v80 | | | release run 2 |
-| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | 0 routing and 0 antenna violations, li1 kept (the script's via check) | 0 routing and 0 antenna violations, li1 kept | release run 2, respin run 2 |
+| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | 0 routing and 0 antenna violations, li1 kept (the script's via check) | 0 routing and 0 antenna violations, li1 kept | release run 2, respin run 3 |
 | clock tree | | latency 4.06 ns at ss, port skew 0.35 ns, clock slew 106 ps | | | release run 2 |
 | bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | | | release run 2 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | | | release run 2 |
@@ -126,22 +121,23 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 
 ## Known weaknesses
 
-* The respin is not signed off: its sign-off fails `electrical` with 11 pins over 0.5 ns at ss
-  (worst 1.022 ns) on three nets that Change 2 drives 130 to 190 um from spares of size 1
-  (runs/release_run_2.rst, design review U1). The script takes each spare gate by its loads, not by
-  its inputs, and does not estimate a new net's slew before routing; both are needed. Change 1 is
-  signed off on the same base. The respin's views are built, but they are not a release.
-* Change 1 and the respin ran from commit 0364d67, after the `make signoff` of commit cbb2d97 had
-  stopped Change 1 on vias that change li1 (U9). The fix, an old via put back with a 0.3 um met1
-  stub, has been run on these two changes only.
+* The respin and Change 1 were signed off from the second release run's base with the change scripts
+  of commit c7addf2, in that run's folder (run record *Respin with slew-aware spare picks on the second release base*); no single `make signoff` from one
+  commit has yet built the base and both revisions, and `signoff run --release` has not run on these
+  two revisions.
+* The change scripts' slew repair puts far loads of an over-limit net behind two spare inverters,
+  base loads included, and takes the nearest free inverter wherever it is (design review U10). The
+  estimate that decides it uses placement parasitics, not the route.
+* The put-back of a removed li1 via (0.3 um met1 stub, design review U9) has run on the changes of
+  two respin runs only.
 * The spare pool is 4.12% of the cell area against the 3% of the requirements, because the 20 um
   strips need a cluster every 110 um (three attempts: 4.96%, 4.04%, 4.12%); every kind is within
   60 um of every point of the logic area (NAND2 59.4 um at worst, release run 2).
 * The second release run's checkout was moved forward twice while the base's ECO round ran, by
-  commits that change only the change scripts and records (runs/release_run_2.rst). Every base stage
+  commits that change only the change scripts and records (run record *Second release run*). Every base stage
   ran with the flow files of the cloned commit; the respin stage ran with the later scripts.
 * Each ECO round's detailed route stops once on DRT-1231 at `u_ldpc.u_sched.pop_index_q[6]`/RESET_B
-  and is started again in a new session with that cell's nets unrouted (runs/tree_fix_base.rst). A
+  and is started again in a new session with that cell's nets unrouted (run record *Base with the clock tree fix*). A
   second call in the same session had kept 20 shorts; the cause of the missing access point was not
   found.
 * The hand-off views of the respin take the base's SRAM views; the abstract LEF opens the keep-out,
