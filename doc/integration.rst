@@ -11,11 +11,11 @@ through li1 is the same in both revisions and a chip can move from one to the ot
 masks alone.
 
 Figures in this guide come from the full run at the frozen outline (run record *Full run at the frozen
-outline* in runs/), unless another run is named. The base that is signed off (SIGNOFF PASS) is that
-of the second release run (run record *Second release run: one make signoff from a clean clone* in
-runs/); where it changed a figure, both are given. The respin revision is not yet delivered (same
-record, section *The respin on this base*), so the respin's views named below are those that the
-Makefile builds once its change scripts route clean.
+outline* in runs/), unless another run is named. Release 1.0 is the third release run (run record
+*Third release run* in runs/), which built the base and the respin with Change 1 and Change 2 from
+one ``make signoff`` of a clean checkout; each ended SIGNOFF PASS and passes ``signoff run
+--release``. Its base is byte-identical to that of the second release run (run record *Second
+release run* in runs/); where the signed-off base changed a figure of the full run, both are given.
 
 Outline and keep-out
 --------------------
@@ -254,8 +254,8 @@ of each chain, which carries no defined value, so you should ignore it.
 Hand-off views
 --------------
 
-``make signoff`` builds every view of the base from a clean checkout, and ``make gds`` and
-``make handoff`` build them alone. ``make respin`` applies both changes of the respin to the base's
+``make signoff`` builds every view of both revisions from a clean checkout and signs both off,
+and ``make gds`` and ``make handoff`` build the base's views alone. ``make respin`` applies both changes of the respin to the base's
 routed database and builds the respin's views by the same steps, with the same file names, in
 ``build/ppmd_respin/``. ``make signoff-respin`` signs the respin off.
 
@@ -346,7 +346,7 @@ power on the workload at tt_025C_1v80               111.4 mW, 55.6 mW of it in  
 static IR drop                                      0.086% on ``VDD``            the SRAM power above
 =================================================== ============================ ======================================
 
-In the second release run these figures are +1.488 ns, +0.054 ns, no pin over its slew or
+In the second and third release runs these figures are +1.488 ns, +0.054 ns, no pin over its slew or
 capacitance limit (the SRAM output ``u_post0`` ``dout1[0]`` that the closure run left at 37.72 fF is
 guided along its pins by the ECO round), 113.4 mW and 0.09% (1.54 mV).
 

@@ -35,3 +35,5 @@ tree_fix_buffer,eco + electrical,,,,1.488,0.0,0.0,0.054,0,0,,"resize undone wher
 release_2,signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,93,"clean clone of 9fba638; base SIGNOFF PASS (28), --release PASS (29); own checks 32 passed, 1 open (spare_share) (run record *Second release run*)"
 respin_3,change1 (failed),,,,,,,,,0,,"release run 2 base: Change 1 clean of routing and antennas in 3 tries, each left 1 to 3 vias that change li1; respin not built (run record *Second release run*)"
 respin_4,respin signoff (electrical failed),67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,,"release run 2 base, make signoff-respin at 0364d67: Change 1 SIGNOFF PASS (29), XOR clean; respin 28 passed, electrical failed (11 pins, worst 1.022 ns); XOR, scan, xcheck pass (run record *Second release run*)"
+respin_5,respin signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,55,"release run 2 base, make signoff-respin at c7addf2 (slew-aware spare picks): Change 1 SIGNOFF PASS (30), respin SIGNOFF PASS (30), XOR, scan, xcheck pass (run record *Respin with slew-aware spare picks on the second release base*)"
+release_3,signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,136,"clean clone of c7b2f8b, one make signoff: base 28, Change 1 29, respin 29 passed; --release PASS 29, 30, 30; own checks 32 passed, 1 open (spare_share) (run record *Third release run*)"

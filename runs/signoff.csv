@@ -19,25 +19,25 @@ ppmd_change1,core_area_um2,3.67757e+06
 ppmd_change1,die_area_um2,3.7272e+06
 ppmd_change1,excepted_endpoints,1910
 ppmd_change1,exceptions,12
-ppmd_change1,hold_slack_ns,0.053736
+ppmd_change1,hold_slack_ns,0.053691
 ppmd_change1,max_delays_ns,63.333
 ppmd_change1,period_ns,13.333
 ppmd_change1,power_mw,113.39
 ppmd_change1,setup_slack_ns,1.48824
 ppmd_change1,synth_cells,49676
 ppmd_change1,timed_endpoints,40315
-ppmd_change1,wire_length_um,2.67567e+06
+ppmd_change1,wire_length_um,2.67583e+06
 ppmd_respin,bench_codeword_cycles,5341
 ppmd_respin,cell_area_um2,649956
 ppmd_respin,core_area_um2,3.67757e+06
 ppmd_respin,die_area_um2,3.7272e+06
 ppmd_respin,excepted_endpoints,1912
 ppmd_respin,exceptions,12
-ppmd_respin,hold_slack_ns,0.053736
+ppmd_respin,hold_slack_ns,0.053692
 ppmd_respin,max_delays_ns,63.333
 ppmd_respin,period_ns,13.333
 ppmd_respin,power_mw,113.39
 ppmd_respin,setup_slack_ns,1.48824
 ppmd_respin,synth_cells,49778
 ppmd_respin,timed_endpoints,40319
-ppmd_respin,wire_length_um,2.67696e+06
+ppmd_respin,wire_length_um,2.67685e+06

@@ -13,27 +13,26 @@ iteration no longer stops decoding, and a sticky decode-failure bit in `IRQ_STAT
 `irq`. Both changes are made in spare cells on the routed base, and every layer through li1 is
 the base's.
 
-![Final layout of the base, met1 to met4 (second release run)](runs/final_layout.png)
+![Final layout of the base, met1 to met4 (second release run; the third built the same database)](runs/final_layout.png)
 
-**Status: the base, Change 1 and the respin (both changes) are each signed off.** The second
-release run (run record *Second release run*) built the base from a clean clone into an empty build folder
-with one `make signoff` of commit 9fba638: `SIGNOFF PASS ppmd: 28 passed` (`signoff run --record`),
-and `signoff run --release` on the same base then ended `SIGNOFF PASS ppmd: 29 passed`. The
-project's own checks of the same database pass every item but one open target (`check_floorplan: 32
-passed, 1 open, 0 failed`; scan shift 9 passed; four-state reset check XCHECK PASS). The open target
-is the spare pool's share, 4.12% of the cell area against the requirements' 3%, missed by three
-well-founded attempts (`signoff/pending`, `spare_share`).
-On that base, with the change scripts of commit c7addf2, which take each spare by the wire to its
-inputs and loads and estimate every changed net's slew before routing (design review U1),
-`make signoff-respin` built both revisions in one try each (run record *Respin with slew-aware spare picks on the second release base*): Change 1 with 8
-spare gates ended `SIGNOFF PASS ppmd_change1: 30 passed`, and the respin, Change 2 on Change 1 with
-19 spare gates and one `aclk` spare flop, ended `SIGNOFF PASS ppmd_respin: 30 passed` (placement,
-base layers and pins frozen against the base; no cell added, removed, resized or moved; 0 pins over
-the slew limit at every corner). The layout XOR through li1 of each against the base is clean, and
-the respin's scan shift (9 passed) and four-state reset check (XCHECK PASS) pass.
-`signoff run --release` has passed on the base (29 passed) and on an earlier Change 1 (30 passed,
-run record *Second release run*); it has not yet run on these two revisions, and no single `make signoff`
-from one commit has yet built all three.
+**Status: release 1.0 is commit c7b2f8b. The base, Change 1 and the respin (both changes) are each
+signed off, and each passes `signoff run --release`.** The third release run (run record *Third
+release run*) built all three from a clean clone of that commit into an empty build folder with one
+`make signoff SIGNOFF_FLAGS=--record`, in 2 hours 16 minutes, with the checkout left as cloned:
+
+| revision | `make signoff` (`signoff run --record`) | `signoff run --release` | layout XOR through li1 | scan shift, reset check |
+|---|---|---|---|---|
+| base (`signoff/ppmd.toml`) | `SIGNOFF PASS ppmd: 28 passed` | `SIGNOFF PASS ppmd: 29 passed` | | 9 passed, XCHECK PASS |
+| Change 1 (`signoff/ppmd_change1.toml`) | `SIGNOFF PASS ppmd_change1: 29 passed` | `SIGNOFF PASS ppmd_change1: 30 passed` | PASS, 33 layers | |
+| respin, both changes (`signoff/ppmd_respin.toml`) | `SIGNOFF PASS ppmd_respin: 29 passed` | `SIGNOFF PASS ppmd_respin: 30 passed` | PASS, 33 layers | 9 passed, XCHECK PASS |
+
+The revisions' sign-off freezes the placement, the base's layers and the pins against the base's
+final database, and counts no cell added, removed, resized or moved. Change 1 uses 8 spare gates
+and Change 2 (on Change 1) 19 spare gates and one `aclk` spare flop, each in one try. The project's own checks of the
+base pass every item but one open target (`check_floorplan: 32 passed, 1 open, 0 failed`): the spare
+pool's share, 4.12% of the cell area against the requirements' 3%, missed by three well-founded
+attempts (`signoff/pending`, `spare_share`). The base's databases are byte-identical to those of the
+second release run (run record *Second release run*), and so are its sign-off figures.
 
 ## RTL freeze
 
@@ -44,38 +43,40 @@ and is a goal on `die_area_um2` in the locked limits (`signoff/ppmd.limits.toml`
 
 ## Targets and results
 
-Each figure names the run that produced it. "Release run 2" is the base built from a clean clone of
-commit 9fba638 (run record *Second release run*, sign-off figures in runs/signoff.csv); "respin run 3" is the
-`make signoff-respin` on its final database, run again in the same folder at commit c7addf2 (run record *Respin with slew-aware spare picks on the second release base*). Paths through the SRAMs are
+Each figure names the run that produced it. "Release run 3" is the release run of commit c7b2f8b
+(run record *Third release run*; sign-off figures in runs/signoff.csv). Its base databases are
+byte-identical to those of release run 2 (run record *Second release run*), and its Change 1 and
+respin databases to those of respin run 3 (run record *Respin with slew-aware spare picks on the
+second release base*), where the slew of the changed nets was read on sign-off's parasitics. Paths through the SRAMs are
 estimates, since the SRAMs have a typical timing view only, which sign-off derates by 10%.
 
 | target | requirement | base | Change 1 | respin (both changes) | run |
 |---|---|---|---|---|---|
-| core clock, all corners, both modes | 13.333 ns | setup +1.488 ns at ss_100C_1v60, TNS 0 | setup +1.488 ns | setup +1.488 ns | release run 2, respin run 3 |
-| hold | 0 or better | +0.054 ns at ff_n40C_1v95 (both modes) | +0.054 ns | +0.054 ns | release run 2, respin run 3 |
-| slew and capacitance | 0.5 ns (SDC and SRAM inputs), Liberty limits | 0 pins over at every corner | 0 pins over; worst changed net 0.429 ns at ss | 0 pins over; worst changed net 0.368 ns at ss | release run 2, respin run 3 |
+| core clock, all corners, both modes | 13.333 ns | setup +1.488 ns at ss_100C_1v60, TNS 0 | setup +1.488 ns | setup +1.488 ns | release run 3 |
+| hold | 0 or better | +0.054 ns at ff_n40C_1v95 (both modes) | +0.054 ns | +0.054 ns | release run 3 |
+| slew and capacitance | 0.5 ns (SDC and SRAM inputs), Liberty limits | 0 pins over at every corner | 0 pins over; worst changed net 0.429 ns at ss (respin run 3) | 0 pins over; worst changed net 0.368 ns at ss (respin run 3) | release run 3 |
 | throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles (bench) | 5,341 cycles (bench) | bench `test=workload`, respin bench |
-| utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (649,956 um2 in 1,388,202 um2) | same cells | same cells | release run 2, `flow/check_floorplan.py` |
-| outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | same | release run 2 |
-| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.12% (427 clusters of six cells, fixed in place; open, three attempts); NAND2 59.4 um, NOR2 58.2, inverter 58.1, MUX2 58.2, XOR2 59.5, flop 57.3 um | the base's pool | the base's pool | release run 2, `flow/check_floorplan.py` |
-| spare gates a change | at most 30, no cell added or moved | | 8 gates (2 NAND2, 2 NOR2, 4 inverters, two of them a repeater), one try; 0 cells added, removed, resized or moved | 19 gates (8 inverters, 6 of them repeaters, 6 MUX2, 4 NOR2, 1 XOR2) and one `aclk` flop, one try; 0 cells added, removed, resized or moved | respin run 3 |
-| layers through li1 | identical to the base | | identical (layout XOR PASS, 33 layers) | identical (layout XOR PASS, 33 layers) | respin run 3 |
-| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 124, all traced and shifted (9 passed), every chain on one clock |  | all 8 chains traced and shifted (9 passed) | release run 2, respin run 3 |
-| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks |  | XCHECK PASS | release run 2, respin run 3 |
+| utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (649,956 um2 in 1,388,202 um2) | same cells | same cells | release run 3, `flow/check_floorplan.py` |
+| outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | same | release run 3 |
+| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.12% (427 clusters of six cells, fixed in place; open, three attempts); NAND2 59.4 um, NOR2 58.2, inverter 58.1, MUX2 58.2, XOR2 59.5, flop 57.3 um | the base's pool | the base's pool | release run 3, `flow/check_floorplan.py` |
+| spare gates a change | at most 30, no cell added or moved | | 8 gates (2 NAND2, 2 NOR2, 4 inverters, two of them a repeater), one try; 0 cells added, removed, resized or moved | 19 gates (8 inverters, 6 of them repeaters, 6 MUX2, 4 NOR2, 1 XOR2) and one `aclk` flop, one try; 0 cells added, removed, resized or moved | release run 3 |
+| layers through li1 | identical to the base | | identical (layout XOR PASS, 33 layers) | identical (layout XOR PASS, 33 layers) | release run 3 |
+| scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 124, all traced and shifted (9 passed), every chain on one clock |  | all 8 chains traced and shifted (9 passed) | release run 3 |
+| no control output unknown after reset | four-state simulation | 0 unknown in 2,678 output checks |  | XCHECK PASS | release run 3 |
 | cells | about 37,000 (estimate) | 49,350 after synthesis | same | | run record *Cells after synthesis* |
-| static IR drop | 3% per rail | 0.09% (1.54 mV), fed from every met5 strap | | | release run 2 |
-| power | none | 113.4 mW on the workload at tt_025C_1v80 | | | release run 2 |
-| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | 0 routing and 0 antenna violations, li1 kept (the script's via check) | 0 routing and 0 antenna violations, li1 kept | release run 2, respin run 3 |
-| clock tree | | latency 4.06 ns at ss, port skew 0.35 ns, clock slew 106 ps | | | release run 2 |
-| bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | | | release run 2 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | | | release run 2 |
+| static IR drop | 3% per rail | 0.09% (1.54 mV), fed from every met5 strap | | | release run 3 |
+| power | none | 113.4 mW on the workload at tt_025C_1v80 | | | release run 3 |
+| routing | signals on met1 to met4, keep-out clear | 0 router violations, 0 DRC markers, 0 antenna violations, no wire in the keep-out | 0 routing and 0 antenna violations, li1 kept (the script's via check) | 0 routing and 0 antenna violations, li1 kept | release run 3 |
+| clock tree | | latency 4.06 ns at ss, port skew 0.35 ns, clock slew 106 ps | | | release run 3 |
+| bench coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | | | release run 3 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | | | release run 3 |
 
 The cell count is above the estimate of 37,000, mainly in the SISO (36,000 cells when synthesized
 alone), because synthesis maps for delay. LANES stays at 16, since 8 lanes would double the LDPC
 iteration to about 400 cycles and the codeword to about 7,500 cycles, over the 7,000-cycle
 requirement. The IR drop is small because sign-off feeds the grid from every met5 strap, which are
 the block's supply pins; the drop at the chip level depends on how the top connects them
-(doc/integration.rst).
+(*Muscatel-PPMD integration*, section *IR drop*).
 
 ## Using the repository
 
@@ -105,9 +106,9 @@ against the base (`scripts/layout_xor.py`), and the scan shift and reset check o
 own check reads the project's rows of `signoff/pending` and reports a listed miss as open. Each stage
 saves its database and reruns only when its settings or the content of its inputs change, so a build
 folder moved or copied with its file dates (`cp -a`) reruns nothing under its new `OUT`. From an
-empty `build/` the base takes about 93 minutes on 8 threads to its hand-off views (release run 2),
-48 minutes of it in detailed routing; its sign-off, the own checks and the respin then run side by
-side (`make -k -j 3`), the base's sign-off taking about 20 minutes. A current build folder whose stamps still hold input paths is converted once with
+empty `build/` the base takes about 83 minutes on 8 threads to its hand-off views (release run 3),
+45 minutes of it in detailed routing; its sign-off, the own checks and the respin then run side by
+side (`make -k -j 3`), and the whole `make signoff` took 2 hours 16 minutes. A current build folder whose stamps still hold input paths is converted once with
 `python3 flow/stamp.py --adopt build/ppmd`, which rewrites the stamp of every current stage without
 rerunning it and lists the stages that are not current.
 
@@ -121,21 +122,14 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 
 ## Known weaknesses
 
-* The respin and Change 1 were signed off from the second release run's base with the change scripts
-  of commit c7addf2, in that run's folder (run record *Respin with slew-aware spare picks on the second release base*); no single `make signoff` from one
-  commit has yet built the base and both revisions, and `signoff run --release` has not run on these
-  two revisions.
 * The change scripts' slew repair puts far loads of an over-limit net behind two spare inverters,
   base loads included, and takes the nearest free inverter wherever it is (design review U10). The
   estimate that decides it uses placement parasitics, not the route.
 * The put-back of a removed li1 via (0.3 um met1 stub, design review U9) has run on the changes of
-  two respin runs only.
+  one base only (three respin runs, the last two with the same result).
 * The spare pool is 4.12% of the cell area against the 3% of the requirements, because the 20 um
   strips need a cluster every 110 um (three attempts: 4.96%, 4.04%, 4.12%); every kind is within
-  60 um of every point of the logic area (NAND2 59.4 um at worst, release run 2).
-* The second release run's checkout was moved forward twice while the base's ECO round ran, by
-  commits that change only the change scripts and records (run record *Second release run*). Every base stage
-  ran with the flow files of the cloned commit; the respin stage ran with the later scripts.
+  60 um of every point of the logic area (NAND2 59.4 um at worst, release run 3).
 * Each ECO round's detailed route stops once on DRT-1231 at `u_ldpc.u_sched.pop_index_q[6]`/RESET_B
   and is started again in a new session with that cell's nets unrouted (run record *Base with the clock tree fix*). A
   second call in the same session had kept 20 shorts; the cause of the missing access point was not
@@ -143,12 +137,12 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 * The hand-off views of the respin take the base's SRAM views; the abstract LEF opens the keep-out,
   and the hand-off SDCs hold the port budgets resolved against this layout. Each corner's timing
   view is written in a session of its own.
-* Detailed routing takes 48 minutes (2,850 s in release run 2), the antenna rounds after the first
+* Detailed routing takes 45 minutes (2,676 s in release run 3), the antenna rounds after the first
   route included.
 * The metal density rules are not checked, since the block has no metal fill; fill is left to the
   chip's top level.
 * The base's stop rule can run one global iteration past the first zero syndrome (design review T1).
-* Five mutants cannot be reached from the ports with the generated schedule (doc/verification.rst).
+* Five mutants cannot be reached from the ports with the generated schedule (*Muscatel-PPMD verification*, section *Mutants that no port test reaches*).
 * The `rtl` check proves all but 78 of 28,324 compare points; those 78 rely on its 64 random runs of 20,000 cycles.
 * The bench cannot print the SISO, LDPC and stall cycles of one iteration, since it may not look
   inside the design. The unit benches print them (307, 205 and 0).
