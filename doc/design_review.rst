@@ -208,7 +208,7 @@ was made.
      - Change 1 now moves the side of the flag with fewer pins, so its NAND2 drives the flag's own
        buffers: on the closure base ``signoff run --only electrical`` of Change 1 found no slew miss
        (six pins at 0.58 ns before). Change 2's nets are judged by the electrical check of the respin's
-       sign-off. Open: on the second release run's base the respin's sign-off failed electrical with
+       sign-off. On the second release run's base the respin's sign-off failed electrical with
        11 pins over 0.5 ns at ss (run record *Second release run*): ``_34217_`` from ``_72854_`` to
        ``spare_292_mux2/A1`` 1.022 ns, ``_34167_`` from ``_72776_`` to ``spare_292_mux2/S`` 0.837 ns,
        and ``spare_423_q`` to ``spare_420_nand2/B`` and the scan input of ``u_regs.irq_status``
@@ -219,7 +219,9 @@ was made.
        net over 0.45 ns gets its far loads behind a pair of spare inverters. On the same base both
        revisions then ended SIGNOFF PASS (30 passed each) with electrical 19 of 19, the worst
        changed net at 0.429 ns (Change 1) and 0.368 ns (respin) on sign-off's parasitics at ss
-       (run record *Respin with slew-aware spare picks on the second release base*).
+       (run record *Respin with slew-aware spare picks on the second release base*), and so did the
+       third release run, with ``signoff run --release`` passing on both (run record *Third release
+       run*).
    * - U2
      - The current spare script places two ``aclk`` spare flops, both near the middle of the register
        file (y of about 1,000 um), while the register file runs from y = 687 to 1,236 um along the east
@@ -245,7 +247,8 @@ was made.
        the cells and vias there, and route such a net again with a met1 blockage at that via. That
        check flags exactly this via on the earlier database. In a rerun the via came back at the same
        point in the second round, and each routing round now runs in a fresh session, so that the
-       router reads the blockage. No finished run has yet passed the XOR.
+       router reads the blockage. When this was found no finished run had passed the XOR; both
+       revisions of the third release run pass it (run record *Third release run*).
      - layout XOR of each revision against the base (``make signoff-respin``); the change scripts'
        own li1 check, which fails the run. The XOR itself failed Change 1 of the closure base on a
        count of li1 shapes alone (7,640,710 against 7,640,716) with an empty XOR of the merged
