@@ -255,9 +255,10 @@ Hand-off views
 --------------
 
 ``make signoff`` builds every view of both revisions from a clean checkout and signs both off,
-and ``make gds`` and ``make handoff`` build the base's views alone. ``make respin`` applies both changes of the respin to the base's
-routed database and builds the respin's views by the same steps, with the same file names, in
-``build/ppmd_respin/``. ``make signoff-respin`` signs the respin off.
+and ``make gds`` and ``make handoff`` build the base's views alone. ``make respin`` applies both
+changes of the respin to the base's routed database and builds the respin's views by the same
+steps, with the same file names, in ``build/ppmd_respin/``. ``make signoff-respin`` signs the respin
+off.
 
 ============== ========================================== ====================================== ===============================
 view           base                                       respin                                 made from
