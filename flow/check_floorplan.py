@@ -648,12 +648,26 @@ def check_spares(chained):
            f"{len(misnamed)} not sorted by kind" + (f" ({misnamed[0]})" if misnamed else ""))
 
     pool_area = sum(area(inst) for kind in POOL for inst in kinds[kind])
+    tie_area = sum(area(inst) for inst in kinds["tie"])
     share = 100 * pool_area / cell_area if cell_area else 0
     # The requirements give the pool as 3% of the cell area: a pool that is short of it leaves too few
-    # spares, and one well over it spends area that the share was meant to bound
-    report("spare_share", abs(share - args.spare_share) <= args.spare_share_tolerance,
-           f"{pool_area:.0f} um2 = {share:.2f}% of {cell_area:.0f} um2 of standard cells, "
-           f"target {args.spare_share:g}% within {args.spare_share_tolerance:g} points")
+    # spares, and one well over it spends area that the share was meant to bound. The share is that of
+    # the final database. Before the clock tree, the repairs and the diodes, it is judged on the area
+    # that the spare stage expected (its growth factor, kept in the database), and the share of the
+    # placed area is printed beside it. The tolerance is the specification's (Scan and spare cells).
+    growth = odb.dbDoubleProperty_find(block, "spare_growth") if level == "placed" else None
+    if growth is not None:
+        other = cell_area - pool_area - tie_area
+        expected = growth.getValue() * other + pool_area + tie_area
+        judged = 100 * pool_area / expected if expected else 0
+        detail = (f"{pool_area:.0f} um2 = {share:.2f}% of {cell_area:.0f} um2 of standard cells as placed, "
+                  f"{judged:.2f}% of the {expected:.0f} um2 expected on the final database (the spare stage's "
+                  f"growth {growth.getValue():g} of the other cells)")
+    else:
+        judged = share
+        detail = f"{pool_area:.0f} um2 = {share:.2f}% of {cell_area:.0f} um2 of standard cells"
+    report("spare_share", abs(judged - args.spare_share) <= args.spare_share_tolerance,
+           f"{detail}, target {args.spare_share:g}% within {args.spare_share_tolerance:g} points")
 
     # Measure each kind's reach from every point of the logic area
     points = logic_points()

@@ -15,15 +15,20 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_stitch  # noqa: E402
 
 # Calling convention:
-#   openroad -python -exit flow/spares.py IN.odb OUT.odb [--share 0.034] [--goal 53] [options]
+#   openroad -python -exit flow/spares.py IN.odb OUT.odb [--share 0.03] [--growth 1.15] [--goal 55] [options]
 # IN.odb and OUT.odb default to $INPUT and $OUTPUT.
 parser = argparse.ArgumentParser(prog="spares.py")
 parser.add_argument("input", nargs="?", default=os.environ.get("INPUT"))
 parser.add_argument("output", nargs="?", default=os.environ.get("OUTPUT"))
-parser.add_argument("--share", type=float, default=0.034,
-                    help="spare gates and flops as a share of the standard-cell area at this stage")
-parser.add_argument("--goal", type=float, default=53.0,
+parser.add_argument("--share", type=float, default=0.03,
+                    help="spare gates and flops as a share of the standard-cell area of the final database")
+parser.add_argument("--growth", type=float, default=1.15,
+                    help="area of the other standard cells on the final database over their area at this stage "
+                         "(clock tree, repair, hold buffers and diodes come later)")
+parser.add_argument("--goal", type=float, default=55.0,
                     help="largest distance in um from the logic area to a cluster centre")
+parser.add_argument("--register-goal", type=float, default=53.0,
+                    help="largest distance in um from a register-clock flop to a register-clock spare flop")
 parser.add_argument("--reach", type=float, default=60.0,
                     help="the requirement's largest distance in um from the logic area to a spare of each kind")
 parser.add_argument("--margin", type=float, default=0.5, help="margin in um kept under the reach as placed")
@@ -77,9 +82,7 @@ for inst in block.getInsts():
     cell_area += area(master)
 cluster_area = sum(area(masters[cell]) for _, cell in CLUSTER)
 tie_area = area(masters[TIE_MASTER])
-needed = math.ceil(args.share * cell_area / (cluster_area - args.share * (cluster_area + tie_area)))
-print(f"spares: {cell_area:.0f} um2 of standard cells, {cluster_area:.1f} um2 a cluster, "
-      f"{needed} clusters for {100 * args.share:.1f}%")
+flop_area = area(masters[dict(CLUSTER)["flop"]])
 
 # Rasterize the logic area: rows less macros with halos, hard blockages and the keep-out
 step = args.resolution
@@ -142,56 +145,95 @@ def nearest(targets, sample):
     return numpy.sqrt(best)
 
 
-def cover(radius):
-    """Greedy cover of the logic area: cluster centres on a 10 um sample of it, each taken where it
-    reaches the most points that no centre reaches yet, until every point is within the radius."""
+# Points of the logic area by square buckets of 60 um, for the points within a radius of a spot
+BUCKET = 60.0
+bucket_keys = numpy.floor(points / BUCKET).astype(int)
+buckets = {}
+for index, key in enumerate(map(tuple, bucket_keys)):
+    buckets.setdefault(key, []).append(index)
+buckets = {key: numpy.array(value) for key, value in buckets.items()}
+
+
+def around(x, y, radius):
+    """Indices of the logic points within the radius of (x, y), radius at most BUCKET."""
+    kx, ky = int(math.floor(x / BUCKET)), int(math.floor(y / BUCKET))
+    near = [buckets[(kx + dx, ky + dy)] for dx in (-1, 0, 1) for dy in (-1, 0, 1) if (kx + dx, ky + dy) in buckets]
+    if not near:
+        return numpy.zeros(0, dtype=int)
+    near = numpy.concatenate(near)
+    return near[numpy.hypot(points[near, 0] - x, points[near, 1] - y) <= radius]
+
+
+def prune(centres, reach, counts):
+    """Drop each centre whose points all have another centre within reach, smallest first."""
+    keep = numpy.ones(len(centres), dtype=bool)
+    for index in sorted(range(len(centres)), key=lambda index: len(reach[index])):
+        if len(reach[index]) == 0 or counts[reach[index]].min() >= 2:
+            keep[index] = False
+            counts[reach[index]] -= 1
+    return [centre for centre, kept in zip(centres, keep) if kept], [found for found, kept in zip(reach, keep) if kept]
+
+
+def fill(centres, reach, counts, radius):
+    """Add centres where points are still out of reach: for the first such point, the logic point
+    within the radius of it (on a 4 um sample) that reaches the most points not yet reached."""
     thin = max(1, int(round(4.0 / step)))
-    targets = points[(lines_index % thin == 0) & (columns_index % thin == 0)]
-    _, first = numpy.unique(numpy.floor(points / 10.0), axis=0, return_index=True)
-    candidates = points[first]
+    sample = (lines_index % thin == 0) & (columns_index % thin == 0)
+    while True:
+        missing = numpy.nonzero(counts == 0)[0]
+        if len(missing) == 0:
+            return centres, reach
+        first = missing[0]
+        options = around(points[first, 0], points[first, 1], radius)
+        options = options[sample[options]] if sample[options].any() else options
+        best = None
+        for option in options:
+            found = around(points[option, 0], points[option, 1], radius)
+            gain = int((counts[found] == 0).sum())
+            if best is None or gain > best[0]:
+                best = (gain, option, found)
+        _, option, found = best
+        centres.append(points[option].copy())
+        reach.append(found)
+        counts[found] += 1
 
-    # Targets within reach of each candidate, by buckets of the radius
-    size = radius
-    buckets = {}
-    for index, (x, y) in enumerate(targets):
-        buckets.setdefault((int(x // size), int(y // size)), []).append(index)
-    buckets = {key: numpy.array(value) for key, value in buckets.items()}
-    reach = []
-    for x, y in candidates:
-        near = [buckets[(int(x // size) + dx, int(y // size) + dy)]
-                for dx in (-1, 0, 1) for dy in (-1, 0, 1) if (int(x // size) + dx, int(y // size) + dy) in buckets]
-        near = numpy.concatenate(near)
-        inside = numpy.hypot(targets[near, 0] - x, targets[near, 1] - y) <= radius
-        reach.append(near[inside])
 
-    # Lazy greedy: a candidate's gain only falls as others are taken
-    uncovered = numpy.ones(len(targets), dtype=bool)
-    heap = [(-len(found), index) for index, found in enumerate(reach)]
-    heapq.heapify(heap)
-    chosen = []
-    while uncovered.any() and heap:
-        gain, index = heapq.heappop(heap)
-        fresh = int(uncovered[reach[index]].sum())
-        if fresh == 0:
-            continue
-        if heap and fresh < -heap[0][0]:
-            heapq.heappush(heap, (-fresh, index))
-            continue
-        chosen.append(candidates[index])
-        uncovered[reach[index]] = False
-    centres = numpy.array(chosen)
+def cover(radius, steps=6):
+    """Staggered (hexagonal) lattice of the radius over the logic area: points sqrt(3) R apart in a
+    line and lines 1.5 R apart, each moved to the nearest point of the logic area, or left out where
+    none lies within the radius. Over steps x steps offsets of the lattice, points that others already
+    cover are dropped, points are added where a spot is still out of reach, and the offset with the
+    fewest centres is kept."""
+    pitch_x, pitch_y = math.sqrt(3) * radius, 1.5 * radius
+    x0, y0 = points.min(axis=0) - radius
+    x1, y1 = points.max(axis=0) + radius
+    best = None
+    for ix in range(steps):
+        for iy in range(steps):
+            centres = []
+            line = 0
+            y = y0 + iy * 2 * pitch_y / steps
+            while y <= y1:
+                x = x0 + ix * pitch_x / steps + (line % 2) * pitch_x / 2
+                while x <= x1:
+                    near = around(x, y, radius)
+                    if len(near):
+                        nearest_point = near[numpy.hypot(points[near, 0] - x, points[near, 1] - y).argmin()]
+                        centres.append(points[nearest_point].copy())
+                    x += pitch_x
+                y += pitch_y
+                line += 1
+            reach = [around(cx, cy, radius) for cx, cy in centres]
+            counts = numpy.zeros(len(points), dtype=int)
+            for found in reach:
+                counts[found] += 1
+            centres, reach = prune(centres, reach, counts)
+            centres, reach = fill(centres, reach, counts, radius)
+            centres, reach = prune(centres, reach, counts)
+            if best is None or len(centres) < len(best):
+                best = centres
+    centres = numpy.array(best)
     return centres, nearest(centres, points).max()
-
-
-# Cover the logic area within the goal, then with a shorter reach while the pool is short of its share
-radius = args.goal
-while True:
-    centres, worst = cover(radius)
-    if len(centres) >= needed or radius < 20.0:
-        break
-    radius *= 0.97
-print(f"spares: {len(centres)} clusters cover the logic area within {radius:.1f} um, "
-      f"worst {worst:.1f} um from the logic area to the nearest centre")
 
 
 # Choose each flop's clock from the nearest functional flop
@@ -222,19 +264,47 @@ flop_clocks = numpy.array(flop_clocks)
 register = flop_places[flop_clocks == args.register_clock]
 if len(register) == 0:
     sys.exit(f"spares: no flop on {args.register_clock}")
-# Every lattice flop runs on the core clock, so that each spot has one within reach. Clusters along
-# the register file get the register clock, taken greedily until each of its flops has one within
-# the goal, so that a change there finds a flop of its own clock beside its logic.
+# Every cluster's flop runs on the core clock, so that each spot has one within reach. Spare flops on
+# the register clock stand alone (with a tie cell) beside the register file, taken greedily until each
+# of its flops has one within the register goal, so that a change there finds a flop of its own clock
+# beside its logic; the gates of the clusters around them serve it.
 uncovered = numpy.ones(len(register), dtype=bool)
 extra = []
 while uncovered.any():
     reach = numpy.hypot(register[:, None, 0] - register[None, uncovered, 0],
-                        register[:, None, 1] - register[None, uncovered, 1]) <= args.goal
+                        register[:, None, 1] - register[None, uncovered, 1]) <= args.register_goal
     best = int(reach.sum(axis=1).argmax())
     extra.append(register[best])
-    uncovered &= numpy.hypot(register[:, 0] - register[best, 0], register[:, 1] - register[best, 1]) > args.goal
+    uncovered &= numpy.hypot(register[:, 0] - register[best, 0],
+                             register[:, 1] - register[best, 1]) > args.register_goal
+
+# The pool's size: the share of the final database's cell area, whose other cells are this stage's
+# grown by the growth factor. With n clusters and e lone flops, share = pool / (other + pool + ties).
+other = args.growth * cell_area
+lone = len(extra) * flop_area
+needed = math.ceil((args.share * (other + len(extra) * (flop_area + tie_area)) - lone)
+                   / (cluster_area - args.share * (cluster_area + tie_area)))
+print(f"spares: {cell_area:.0f} um2 of standard cells, {other:.0f} um2 expected on the final database, "
+      f"{cluster_area:.1f} um2 a cluster, {len(extra)} lone {args.register_clock} flops, "
+      f"{needed} clusters for {100 * args.share:.1f}%")
+
+# Cover the logic area within the goal. While the pool is short of its share, add a cluster at the
+# point of the logic area farthest from every centre, which shortens the worst reach.
+centres, worst = cover(args.goal)
+print(f"spares: {len(centres)} clusters cover the logic area within {args.goal:.1f} um, "
+      f"worst {worst:.1f} um from the logic area to the nearest centre")
+if len(centres) < needed:
+    distance = nearest(centres, points)
+    added = []
+    while len(centres) + len(added) < needed:
+        far = int(distance.argmax())
+        added.append(points[far].copy())
+        distance = numpy.minimum(distance, numpy.hypot(points[:, 0] - points[far, 0], points[:, 1] - points[far, 1]))
+    centres = numpy.vstack([centres, added])
+    print(f"spares: {len(added)} clusters added at the farthest points for the share, "
+          f"worst {distance.max():.1f} um from the logic area to the nearest centre")
+clocks = numpy.array([args.clock] * len(centres) + [args.register_clock] * len(extra))
 centres = numpy.vstack([centres, extra])
-clocks = numpy.array([args.clock] * (len(centres) - len(extra)) + [args.register_clock] * len(extra))
 
 # Take the scan enable from the nearest flop's branch of its buffer tree, if it has one
 enabled = numpy.array([net is not None for net in flop_enables])
@@ -345,14 +415,20 @@ flop_growth = max(master.getWidth() for master in
 flop_growth -= flop_master.getWidth()
 
 # Build and place the clusters
-# conb_1 beside some cells breaks npc.2, so the tie cell keeps a free site on either side.
-layout = [["flop"], ["tie", "nand2", "nor2", "inv", "mux2", "xor2"]]
+# Three lines on three rows, each narrower than the gap between two taps, so that each cell's centre
+# lies within about 3.5 um of the cluster's centre: NAND2, inverter, NOR2 and the tie cell on the row
+# above, the flop in the middle, MUX2 and XOR2 on the row below. Each line is centred on its spares, not
+# on the tie cell or the room left for a larger flop. conb_1 beside some cells breaks npc.2, so the tie
+# cell keeps a free site on either side. A lone register-clock flop has its flop and tie cell.
+layout = [(1, ["nand2", "inv", "nor2", "tie"]), (0, ["flop"]), (-1, ["mux2", "xor2"])]
 kinds = dict(CLUSTER + [("tie", TIE_MASTER)])
 spare_area = 0.0
+row_height = block.getRows()[0].getSite().getHeight()
 
 
-def build(index, centre, clock):
-    """Make, tie, clock and place the cluster spare_INDEX around a centre in um."""
+def build(index, centre, clock, lone=False):
+    """Make, tie, clock and place the cluster spare_INDEX around a centre in um; a lone flop and its tie
+    cell alone where lone is set."""
     global spare_area
     enable = enable_near(centre)
     prefix = f"spare_{index:03d}"
@@ -361,6 +437,8 @@ def build(index, centre, clock):
     q_net = odb.dbNet_create(block, f"{prefix}_q")
     instances = {}
     for role, cell in kinds.items():
+        if lone and role not in ("tie", "flop"):
+            continue
         inst = odb.dbInst_create(block, masters[cell], f"{prefix}_{role}")
         instances[role] = inst
         scan_stitch.connect_supplies(inst, supplies)
@@ -391,14 +469,20 @@ def build(index, centre, clock):
     for role, inst in instances.items():
         if role != "flop":
             inst.setDoNotTouch(True)
-    # Place the cells in two rows around the centre, on free sites, and fix them there. The tie cell
-    # keeps a free site on either side.
+    # Place the lines on the free sites nearest their rows around the centre, and fix them there
     x, y = centre[0] * dbu, centre[1] * dbu
-    for line in layout:
+    lines = [(offset, [role for role in line if role in instances]) for offset, line in layout]
+    if lone:
+        lines = [(0, ["flop"]), (1, ["tie"])]
+    for offset, line in lines:
+        if not line:
+            continue
         width = sum(instances[role].getMaster().getWidth() for role in line) + 2 * site_width * ("tie" in line)
+        spares = sum(instances[role].getMaster().getWidth() for role in line if role != "tie")
         if "flop" in line:
             width += flop_growth
-        (_, _, _, _, row), left = place_line(x, y, width)
+        # The spares come first in a line: move the line so that they, not the line, centre on x
+        (_, _, _, _, row), left = place_line(x + (width - spares) / 2, y + offset * row_height, width)
         for role in line:
             inst = instances[role]
             if role == "tie":
@@ -410,15 +494,16 @@ def build(index, centre, clock):
 
 
 for index, (centre, clock) in enumerate(zip(centres, clocks)):
-    build(index, centre, str(clock))
+    build(index, centre, str(clock), lone=clock == args.register_clock)
 
 
 def placed(role, clock=None):
     """Centres in um of the spares of one kind, those of one clock alone for flops."""
     found = []
     for index in range(len(centres)):
-        if clock is None or clocks[index] == clock:
-            x, y = scan_stitch.centre(block.findInst(f"spare_{index:03d}_{role}"))
+        inst = block.findInst(f"spare_{index:03d}_{role}")
+        if inst is not None and (clock is None or clocks[index] == clock):
+            x, y = scan_stitch.centre(inst)
             found.append((x / dbu, y / dbu))
     return numpy.array(found)
 
@@ -438,12 +523,20 @@ while True:
     clocks = numpy.append(clocks, args.clock)
     build(len(centres) - 1, points[far], args.clock)
 
-# Report the pool
+# Report the pool, and its share of the cell area expected on the final database
 register_count = int((clocks == args.register_clock).sum())
 total = cell_area + spare_area + len(centres) * tie_area
-print(f"spares: {len(centres)} clusters, {register_count} with the flop on {args.register_clock}, "
-      f"{spare_area:.0f} um2 = {100 * spare_area / total:.2f}% of {total:.0f} um2 of standard cells")
+final = other + spare_area + len(centres) * tie_area
+print(f"spares: {len(centres) - register_count} clusters and {register_count} lone flops on {args.register_clock}, "
+      f"{spare_area:.0f} um2 = {100 * spare_area / total:.2f}% of {total:.0f} um2 of standard cells, "
+      f"{100 * spare_area / final:.2f}% of the {final:.0f} um2 expected on the final database")
 for role, _ in CLUSTER:
     distance = nearest(placed(role, args.clock if role == "flop" else None), points).max()
     print(f"spares: {role:5s} at most {distance:.1f} um from any point of the logic area, as fixed")
+# The growth factor stays in the database, for the floorplan check's share before the final database
+growth = odb.dbDoubleProperty_find(block, "spare_growth")
+if growth is None:
+    odb.dbDoubleProperty_create(block, "spare_growth", args.growth)
+else:
+    growth.setValue(args.growth)
 design.writeDb(args.output)
