@@ -292,6 +292,31 @@ the full run's GDS it takes about three and a half minutes on four threads:
 
    python3 scripts/layout_xor.py build/ppmd/final.gds build/ppmd_respin/final.gds
 
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds everything from the RTL to the GDS and the hand-off views of the base in
+``build/ppmd/`` (hand-off views in ``build/ppmd/handoff/``), then runs ``signoff run
+signoff/ppmd.toml``, the project's own checks of the final database (``make checks``) and ``make
+signoff-respin`` side by side (``make -k -j 3``). ``make signoff-respin`` runs both change scripts on
+the base's final database (``build/ppmd_change1/`` and ``build/ppmd_respin/``, each with the same
+hand-off views), ``signoff run`` on ``signoff/ppmd_change1.toml`` and ``signoff/ppmd_respin.toml``, the
+layout XOR through li1 of each against the base (``scripts/layout_xor.py``), and the scan shift and
+reset check of the respin. ``make place`` builds the flow through detailed placement alone. The own
+check reads the project's rows of ``signoff/pending`` and reports a listed miss as open.
+
+Each stage saves its database in the build folder (``1_synth.v``, ``2_floorplan.odb`` to
+``11_eco.odb``, ``final.odb``, ``final.gds``), its log and run time in ``logs/`` and its reports in
+``reports/``. A stage reruns only when its settings or the content of its inputs change: its stamp in
+``stamps/`` holds a hash of both, so a build folder moved or copied with its file dates (``cp -a``)
+reruns nothing under its new ``OUT``. A build folder whose stamps still hold input paths is converted
+once with ``python3 flow/stamp.py --adopt build/ppmd``, which rewrites the stamp of every current stage
+without rerunning it and lists the stages that are not current.
+
+From an empty ``build/``, the base took about 83 minutes on 8 threads to its hand-off views in the
+third release run, 45 minutes of it in detailed routing, and the whole ``make signoff`` took 2 hours
+16 minutes (run record *Third release run*).
+
 What the top level must do
 --------------------------
 

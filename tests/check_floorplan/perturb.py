@@ -115,6 +115,14 @@ for inst in xors[::2]:
     odb.dbInst_destroy(inst)
 print(f"perturb: removed {len(xors[::2])} spare XOR gates")
 
+# Claim a growth after the spare stage twice the real one, so that the pool falls short of its share
+growth = odb.dbDoubleProperty_find(block, "spare_growth")
+if growth is None:
+    odb.dbDoubleProperty_create(block, "spare_growth", 2.0)
+else:
+    growth.setValue(2 * growth.getValue())
+print("perturb: the spare stage's growth factor doubled")
+
 # Move a slot pin to the east edge
 pin = next(iter(block.findBTerm("slot_valid").getBPins()))
 shape = next(iter(pin.getBoxes()))

@@ -47,7 +47,7 @@ openroad -python -exit -no_splash flow/check_floorplan.py "$work/faulty.odb" --p
 status=$?
 grep -E '^(PASS|FAIL) ' "$work/check.log"
 [ $status -ne 0 ] && expect yes "check exits with $status" || expect no "check exits with $status"
-for name in macro_placement macro_channels keepout_cells chain_count spare_xor2 pin_edges routing_layers; do
+for name in macro_placement macro_channels keepout_cells chain_count spare_xor2 spare_share pin_edges routing_layers; do
     grep -q "^FAIL $name:" "$work/check.log" && expect yes "$name fails" || expect no "$name fails"
 done
 

@@ -95,22 +95,9 @@ lock,design,bench,coverage,mutants`, the patched model tests and benches of both
 spare check, `signoff run --early` on the placed database, and the same check failing on a faulty
 copy.
 
-`make place` builds the flow through detailed placement into `build/ppmd/`. `make signoff` builds
-everything from the RTL to the GDS and the hand-off views (`build/ppmd/handoff/`: abstract LEF,
-timing models and parasitics at each corner, netlist and both SDC files), then runs `signoff run
-signoff/ppmd.toml`, the project's own checks of the final database (`make checks`), and then
-`make signoff-respin` (the three side by side): both change scripts on the final database (`build/ppmd_change1/`,
-`build/ppmd_respin/`, each with the same hand-off views), `signoff run` on
-`signoff/ppmd_change1.toml` and `signoff/ppmd_respin.toml`, the layout XOR through li1 of each
-against the base (`scripts/layout_xor.py`), and the scan shift and reset check of the respin. The
-own check reads the project's rows of `signoff/pending` and reports a listed miss as open. Each stage
-saves its database and reruns only when its settings or the content of its inputs change, so a build
-folder moved or copied with its file dates (`cp -a`) reruns nothing under its new `OUT`. From an
-empty `build/` the base takes about 83 minutes on 8 threads to its hand-off views (release run 3),
-45 minutes of it in detailed routing; its sign-off, the own checks and the respin then run side by
-side (`make -k -j 3`), and the whole `make signoff` took 2 hours 16 minutes. A current build folder whose stamps still hold input paths is converted once with
-`python3 flow/stamp.py --adopt build/ppmd`, which rewrites the stamp of every current stage without
-rerunning it and lists the stages that are not current.
+`make signoff` builds the base and both revisions from the RTL to their hand-off views and runs their
+sign-off and the project's own checks; the build folders, stage stamps and build times are in
+*Muscatel-PPMD integration*, section *Building the views*.
 
 ## Tools
 
