@@ -12,8 +12,10 @@ if {![grt::have_routes]} {
     error "detail_route: [file tail $::env(INPUT)] holds no global route"
 }
 
-# Route signals on met1 to met4
+# Route signals on met1 to met4. Tie cells keep a free site on either side (npc.2), which the antenna
+# repair's diodes must leave them too.
 set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set route_options [list -verbose 1 -output_drc $reports/route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_options
 
@@ -35,6 +37,7 @@ check_antennas -report_file $reports/route_antennas.rpt
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
 
+check_placement -verbose
 write_db $::env(OUTPUT)
 report_design_area
 puts "detail_route: $violations routing violations, $antennas antenna violations"

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 load_design $::env(INPUT)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
 set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "eco"}]
@@ -24,5 +25,6 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $reports/${label}_antennas.rpt
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
+check_placement -verbose
 write_db $::env(OUTPUT)
 puts "eco: $violations routing violations, $antennas antenna violations"
