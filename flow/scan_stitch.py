@@ -489,6 +489,18 @@ def main():
             net = odb.dbNet_create(block, scan_in_bterm.getName())
             scan_in_bterm.connect(net)
         net = root_net(scan_in_bterm)
+        # A scan input has no load when the ports are buffered, so it has no port buffer yet: give it
+        # one beside its pin, so that no port meets a flop directly (sign-off's port_buffers)
+        if net.getId() == scan_in_bterm.getNet().getId():
+            name = f"scan_in_{port}_buffer"
+            buffer = block.findInst(name) or odb.dbInst_create(block, output_buffer, name)
+            box = next(iter(scan_in_bterm.getBPins())).getBBox()
+            buffer.setLocation(int((box.xMin() + box.xMax()) / 2), int((box.yMin() + box.yMax()) / 2))
+            buffer.setPlacementStatus("PLACED")
+            buffer.findITerm("A").connect(net)
+            net = block.findNet(f"{name}_net") or odb.dbNet_create(block, f"{name}_net")
+            buffer.findITerm("X").connect(net)
+            connect_supplies(buffer, supplies)
         previous = None
         wire = 0.0
         for inst in chain:

@@ -61,6 +61,7 @@ class Eco:
         self.label = label
         self.input_odb = input_odb
         self.threads = threads
+        self.repeats = {}
         self.tech = Tech()
         self.design = Design(self.tech)
 
@@ -494,9 +495,13 @@ class Eco:
         points = [self.centre(pin) for pin in far]
         end = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         name = re.sub(f"^{self.label}_", "", plain(net.getName())).replace("[", "_").replace("]", "").replace(".", "_")
-        first = self.gate("inv", {"A": net}, f"{name}_repeat_n", [origin])
+        # A net repeated again in a later round gets a numbered pair, since each new net needs a name
+        # of its own
+        self.repeats[name] = self.repeats.get(name, 0) + 1
+        suffix = "_repeat" if self.repeats[name] == 1 else f"_repeat{self.repeats[name]}"
+        first = self.gate("inv", {"A": net}, f"{name}{suffix}_n", [origin])
         halfway = ((origin[0] + end[0]) / 2, (origin[1] + end[1]) / 2)
-        second = self.gate("inv", {"A": first}, f"{name}_repeat", [halfway])
+        second = self.gate("inv", {"A": first}, f"{name}{suffix}", [halfway])
         for pin in far:
             self.move(pin, second)
         print(f"{self.label}: {len(far)} loads of {plain(net.getName())} put behind a repeater", flush=True)
