@@ -353,8 +353,11 @@ was made.
        ``u_regs.sample_decoded/D``, a register on ``aclk`` that samples the controller's status, now
        reads that signal through two inverters and their new wire (the second inverter's longest
        connection is 104.8 um).
-     - minor
-     - Kept: the function is the same and the path has slack. A NAND2 or NOR2 with both inputs on
-       the net would serve as the first inverter where no inverter is near; not written.
+     - major on the lattice pool
+     - Kept for release 1.0: the function is the same and the path has slack. A NAND2 or NOR2 with
+       both inputs on the net would serve as the first inverter where no inverter is near; not
+       written. On the lattice pool (one inverter a cluster, clusters about 95 um apart) it stops
+       Change 1: three repeater pairs from inverters up to 269 um away left 0.905 ns (run record
+       *Fourth and fifth release runs: the spare pool on a lattice*). Open.
      - equiv, crossings and slack of the respin's sign-off, which pass (run record *Respin with
        slew-aware spare picks on the second release base*)

@@ -28,11 +28,18 @@ release run*) built all three from a clean clone of that commit into an empty bu
 
 The revisions' sign-off freezes the placement, the base's layers and the pins against the base's
 final database, and counts no cell added, removed, resized or moved. Change 1 uses 8 spare gates
-and Change 2 (on Change 1) 19 spare gates and one `aclk` spare flop, each in one try. The project's own checks of the
-base pass every item but one open target (`check_floorplan: 32 passed, 1 open, 0 failed`): the spare
-pool's share, 4.12% of the cell area against the requirements' 3%, missed by three well-founded
-attempts (`signoff/pending`, `spare_share`). The base's databases are byte-identical to those of the
-second release run (run record *Second release run*), and so are its sign-off figures.
+and Change 2 (on Change 1) 19 spare gates and one `aclk` spare flop, each in one try. Release 1.0's
+spare pool is 4.12% of the cell area against the requirements' 3%.
+
+**The current flow is not signed off.** Since release 1.0 the spare pool lies on a staggered
+lattice (specification, *Scan and spare cells*): 304 clusters and 8 lone `aclk` flops, 3.02% of the
+cell area on the final database, every kind within 59.0 um, and the own checks pass in full (33
+passed). Two release runs from clean clones of it (run record *Fourth and fifth release runs: the
+spare pool on a lattice*) did not reach release 1.1: the base's sign-off fails `electrical` on 7
+clock pins (worst 0.690 ns at ss, one clock net that the detailed route's antenna repair moved onto
+met1 and met2) and on `scan_in[3]` without a port buffer (fixed since in the scan stitch, not yet
+run), and Change 1 stops on its slew estimate, since the sparser pool has no free inverter beside
+its drivers. Both base misses are listed in `signoff/pending`; release 1.0 stays the release.
 
 ## RTL freeze
 
@@ -58,7 +65,7 @@ estimates, since the SRAMs have a typical timing view only, which sign-off derat
 | throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles (bench) | 5,341 cycles (bench) | bench `test=workload`, respin bench |
 | utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (649,956 um2 in 1,388,202 um2) | same cells | same cells | release run 3, `flow/check_floorplan.py` |
 | outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | same | release run 3 |
-| spare pool | 3% of cell area, every spot within 60 um of each kind | 4.12% (427 clusters of six cells, fixed in place; open, three attempts); NAND2 59.4 um, NOR2 58.2, inverter 58.1, MUX2 58.2, XOR2 59.5, flop 57.3 um | the base's pool | the base's pool | release run 3, `flow/check_floorplan.py` |
+| spare pool | 3% of cell area, every spot within 60 um of each kind | release 1.0: 4.12% (427 clusters of six cells, fixed in place); NAND2 59.4 um, NOR2 58.2, inverter 58.1, MUX2 58.2, XOR2 59.5, flop 57.3 um. Lattice pool of the current flow: 3.02% (304 clusters and 8 lone `aclk` flops); NAND2 57.7 um, NOR2 57.5, inverter 57.6, MUX2 59.0, XOR2 58.8, flop 57.7 um, on a base that is not signed off | the base's pool | the base's pool | release run 3; release run 5 for the lattice pool; `flow/check_floorplan.py` |
 | spare gates a change | at most 30, no cell added or moved | | 8 gates (2 NAND2, 2 NOR2, 4 inverters, two of them a repeater), one try; 0 cells added, removed, resized or moved | 19 gates (8 inverters, 6 of them repeaters, 6 MUX2, 4 NOR2, 1 XOR2) and one `aclk` flop, one try; 0 cells added, removed, resized or moved | release run 3 |
 | layers through li1 | identical to the base | | identical (layout XOR PASS, 33 layers) | identical (layout XOR PASS, 33 layers) | release run 3 |
 | scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 124, all traced and shifted (9 passed), every chain on one clock |  | all 8 chains traced and shifted (9 passed) | release run 3 |
@@ -114,13 +121,18 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
   estimate that decides it uses placement parasitics, not the route.
 * The put-back of a removed li1 via (0.3 um met1 stub, design review U9) has run on the changes of
   one base only (three respin runs, the last two with the same result).
-* The spare pool is 4.12% of the cell area against the 3% of the requirements, because the 20 um
-  strips need a cluster every 110 um (three attempts: 4.96%, 4.04%, 4.12%); every kind is within
-  60 um of every point of the logic area (NAND2 59.4 um at worst, release run 3).
-* Each ECO round's detailed route stops once on DRT-1231 at `u_ldpc.u_sched.pop_index_q[6]`/RESET_B
-  and is started again in a new session with that cell's nets unrouted (run record *Base with the clock tree fix*). A
-  second call in the same session had kept 20 shorts; the cause of the missing access point was not
-  found.
+* The lattice spare pool of the current flow meets its share (3.02%) and reach, but its base fails
+  sign-off on 7 clock pins of one net that the detailed route's antenna repair rerouted on met1 and
+  met2, and the change scripts' slew repair cannot find a spare inverter near enough to its drivers
+  (Change 1 stops before routing; run record *Fourth and fifth release runs: the spare pool on a
+  lattice*). The scan inputs' port buffers are added at scan stitching since that run, and no run
+  has taken them through sign-off yet.
+* Release 1.0's ECO rounds stopped once each on DRT-1231 at `u_ldpc.u_sched.pop_index_q[6]`/RESET_B
+  and were started again in a new session with that cell's nets unrouted. As read from the router's
+  source and the geometry, the base's wire reached the pin's east end across a boundary of the
+  router's workers, while the pin's access points all lie west of it; on the lattice base the wire
+  reaches the pin west of that boundary and no ECO round stopped. The restart stays, since the cause
+  lies in the router.
 * The hand-off views of the respin take the base's SRAM views; the abstract LEF opens the keep-out,
   and the hand-off SDCs hold the port budgets resolved against this layout. Each corner's timing
   view is written in a session of its own.
