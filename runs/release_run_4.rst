@@ -68,8 +68,10 @@ antenna violations and no DRT-1231 stop (430 s and 245 s of routing).
 Sign-off of the base
 --------------------
 
-From the continuation (``signoff run signoff/ppmd.toml --record``; the fifth run built the same
-databases):
+The fifth run's ``make signoff SIGNOFF_FLAGS=--record`` ended at 04:21 UTC (base hand-off views at
+04:05, 89 minutes after the start). Its final database and DEF have the same MD5 sums as the
+continuation's. With the lock folder beside the clone, ``lock`` was judged and passed (3 of 3). The
+base's sign-off, the same in both:
 
 .. code-block:: text
 
@@ -133,7 +135,8 @@ Own checks and the respin
    scan_shift_sim: 9 passed, 0 failed (99 s)
    XCHECK PASS
 
-Change 1 stopped before routing in both runs. Its new net ``eco1_iters_1_2_clear`` is driven by a
+Change 1 stopped before routing in both runs (the fifth run's ``make signoff`` then ended with the
+base's sign-off failed and no respin). Its new net ``eco1_iters_1_2_clear`` is driven by a
 spare NOR2 and was estimated at 0.748 ns at ss. The slew repair put its far loads behind a spare
 inverter pair, the estimate was still 0.535 ns, and a second repair of the same net stopped the
 script with ``net eco1_iters_1_2_clear_repeat_n exists already``. With that naming fault fixed
