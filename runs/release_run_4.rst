@@ -144,9 +144,14 @@ script with ``net eco1_iters_1_2_clear_repeat_n exists already``. With that nami
 from inverters up to 269 um away, and stopped on its estimate (0.905 ns on ``eco1_iters_1_2_clear``,
 0.825 ns on a repeater's output). The lattice has one inverter a cluster about 95 um apart, so the
 nearest free inverter to a driver is rarely beside it, which is the weakness of design review U10
-made fatal. Change 2 and the respin's sign-off were not reached. Directions for the next attempt:
-NAND2 and NOR2 with tied inputs as repeaters (three inverting spares a cluster), or a second
-inverter in each cluster (0.18 points of share).
+made fatal. Change 2 and the respin's sign-off were not reached. A trial of the plan alone
+(``ECO_PLAN_ONLY=1``) on the fifth run's final database, with NAND2 and NOR2 on tied inputs allowed as
+repeaters beside the inverters, made it worse (1.386 ns after two rounds) and was not kept: the first
+plan already takes its gates from two clusters 82 to 133 um from their inputs and loads, and the
+size-1 NOR2 on ``eco1_iters_1_2_clear`` drives that wire at 0.748 ns. Directions for the next
+attempt: a denser pool where the changes fall (the controller and the register file), spares of
+drive 2 for the gates that drive far, or a repair that places one repeater pair along the wire
+instead of taking the nearest free spare.
 
 DRT-1231
 --------
