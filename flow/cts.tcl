@@ -280,11 +280,14 @@ foreach net [lsort -unique $emptied] {
 }
 puts "cts: $moved clock pins moved to a neighbour's leaf net, $removed leaf buffers left empty and removed"
 
-# Give the pins with no such neighbour a buffer of their own beside them
+# Give the pins with no such neighbour a buffer of their own beside them. These buffers hang on upper
+# branches of the tree, far from their drivers. A clkbuf_2 there (0.213 um2 of gate) broke the antenna
+# ratio after detailed routing on the lattice pool's base, and the repair's reroute then took its
+# clock net onto met1 and met2 (0.69 ns of slew at ss); clkbuf_8 has twice the gate area.
 estimate_parasitics -placement
 foreach entry $alone {
     lassign $entry pin pin_x pin_y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pin \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name clock_pin_buffer_[incr count] -net_name clock_pin_$count
 }

@@ -4,9 +4,11 @@ Fourth and fifth release runs: the spare pool on a lattice
 These runs carried a new spare pool (a staggered lattice in place of the greedy cover) through the
 whole flow from clean clones, aiming at release 1.1. Neither reached it. The pool meets its targets
 on the final database (3.02% of the cell area, every kind within 60 um), but the base's sign-off
-fails ``electrical`` on seven clock pins and on one scan input without a port buffer, and Change 1
-stops before routing on its own slew estimate. Release 1.0 (run record *Third release run*) stays
-the signed-off release. Every stage ran at 8 threads.
+failed ``electrical`` on seven clock pins and on one scan input without a port buffer, and Change 1
+stops before routing on its own slew estimate. A sixth, development run with the fixes of both base
+misses (continuing the fourth run's folder from the scan stitch on) passed every check of the base's
+sign-off but the bookkeeping ones (section *Sixth run*). Release 1.0 (run record *Third release
+run*) stays the signed-off release. Every stage ran at 8 threads.
 
 The spare pool, before and after
 --------------------------------
@@ -172,4 +174,44 @@ same flop stands at the same place, but its RESET_B net reaches the pin at y = 7
 that boundary, and neither ECO round stopped. The route-again step stays in ``flow/route_retry.tcl``,
 since the cause lies in the router and can come back at any pin.
 
-Run table rows: ``release_4`` and ``release_5`` in runs/runs.csv.
+Sixth run: both base fixes
+--------------------------
+
+The fourth run's folder was brought to commit eb48cc3 (scan input buffers at the scan stitch) with
+one more change in ``flow/cts.tcl``: the buffers that the tree stage gives to lone clock pins are
+clkbuf_8 (0.426 um2 of gate) in place of clkbuf_2 (0.213 um2), so that the long upper branches they
+hang on keep their antenna ratio after detailed routing. ``make signoff`` reran from the scan stitch
+(04:18 to 05:51 UTC; a local CI run and the plan-only trial ran beside it). The cts change went into
+the repository after the run, with a comment added and nothing else. Results:
+
+.. code-block:: text
+
+   cts: 89 clock pins given a buffer of their own
+   detail_route: 0 routing violations, 0 antenna violations
+   PASS  slew/func/ss_100C_1v60: 0 pins over; worst u_post3.u_macro/addr1[6] 0.1093 ns (at most 0.5)
+   PASS  port_buffers: 0 ports meet logic with no buffer or pad between
+   FAIL  electrical   19 of 21 items passed
+           fail pending/slew/*: nothing fails under the pending row ppmd:electrical:slew/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row ppmd:electrical:port_buffers: remove the row
+   FAIL  record       14 of 16 items passed
+           fail excepted_endpoints: 1906, recorded as 1910 (within 0.02)
+           fail setup_slack_ns: 1.9539, recorded as 1.4882 (within 0.267)
+   SIGNOFF FAIL ppmd (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+   check_floorplan: 33 passed, 0 open, 0 failed
+   PASS spare_share: 19337 um2 = 3.02% of 640777 um2 of standard cells, target 3% within 0.3 points
+   scan_shift_sim: 9 passed, 0 failed (93 s)
+   XCHECK PASS
+
+The two ``electrical`` failures are the pending rows that nothing fails under any more; both rows
+were removed after the run. ``record`` compares the figures with release 1.0's rows of
+runs/signoff.csv, since the run was made without ``--record``: setup slack is 0.47 ns better and two
+fewer endpoints are excepted. DRC, LVS, antennas, timing in both modes and every other check passed.
+Setup +1.954 ns at ss, hold +0.050 ns at ff in both modes, 640,777 um2 of cells (46.2%), 112.2 mW,
+clock latency 4.10 ns, port skew 0.34 ns, clock slew 111 ps. The longest met1 and met2 run on a clock
+net is now 524 um of 808 um (``clknet_5_22_0_clk_regs``; release 1.0 had 410 of 727 um on the same
+net), against 1,445 of 1,485 um on the failing net of the fifth run. Change 1 stopped on its slew
+estimate as before (0.905 ns), so the respin was not built. This is a development run in a reused
+folder, not a release run: release 1.1 still needs one ``make signoff`` from a clean clone, and the
+respin needs Change 1's slew fixed first.
+
+Run table rows: ``release_4``, ``release_5`` and ``dev_6`` in runs/runs.csv.

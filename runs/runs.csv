@@ -39,3 +39,4 @@ respin_5,respin signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,55,"release ru
 release_3,signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,136,"clean clone of c7b2f8b, one make signoff: base 28, Change 1 29, respin 29 passed; --release PASS 29, 30, 30; own checks 32 passed, 1 open (spare_share) (run record *Third release run*)"
 release_4,eco (stopped),66645,639294,46.1,1.368,0.0,0.0,0.058,0,0,89,"clean clone of 7834d45 (lattice spare pool): detailed route clean; functional ECO stopped in its placement check on two antenna diodes inside tie cells' padding (global route figures) (run record *Fourth and fifth release runs: the spare pool on a lattice*)"
 release_5,signoff (electrical failed),66853,639996,46.1,1.967,0.0,0.0,0.047,0,0,105,"clean clone of 6ad5078 and the fourth run's folder continued at that commit, same databases: base SIGNOFF FAIL (7 clock pins over 0.5 ns at ss, scan_in[3] without a port buffer); own checks 33 passed, spare share 3.02%; Change 1 stopped on its slew estimate (run record *Fourth and fifth release runs: the spare pool on a lattice*)"
+dev_6,signoff (record and stale pending rows failed),66860,640777,46.2,1.954,0.0,0.0,0.050,0,0,93,"fourth run's folder at eb48cc3 plus clkbuf_8 for lone clock pins, from the scan stitch on: slew and port_buffers pass, DRC/LVS/antenna clean; fails only the two pending rows with nothing under them and record against release 1.0's figures; own checks 33 passed, share 3.02%; Change 1 stopped on slew (run record *Fourth and fifth release runs: the spare pool on a lattice*)"
