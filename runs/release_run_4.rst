@@ -23,7 +23,7 @@ databases (blue: a cluster with its flop on ``clk``; red: a spare flop on ``aclk
 
 .. image:: spares_release_1_0.png
 
-.. image:: spares_release_1_1.png
+.. image:: spares_lattice.png
 
 ========================== ================================ ==========================================
 figure                     release 1.0 (third release run)  lattice pool (fourth and fifth runs)
@@ -54,8 +54,8 @@ How the runs went
 with 0 violations. The functional ECO then stopped in its placement check (``DPL-0033``): the
 detailed route's antenna repair had put two diodes against tie cells, ``ANTENNA_1817`` against
 ``spare_140_tie`` and ``ANTENNA_1744`` against ``u_post1.u_macro_16690``, inside the one-site padding
-that keeps ``conb_1`` clear of npc.2. The repair checks a new diode against the diode's own padding
-only, and the route session set no padding. Fixed in commit 6ad5078: the route sessions set the
+that keeps ``conb_1`` clear of npc.2. As read in the repair's source, it checks a new diode against the
+diode's own padding only, and the route session set no padding. Fixed in commit 6ad5078: the route sessions set the
 padding, each diode within a tie cell's padding is legalized again with every other cell held, and
 both route stages check the placement. On the fourth run's routed database that step moved both
 diodes by one site and the placement check then passed.
