@@ -43,6 +43,9 @@ ROUNDS = 4
 SLEW_SHARE = 0.9
 # Loads farther than this from a net's driver go behind a repeater when the net's slew is over
 REPEATER_REACH = 40.0
+# An existing AND term is used in a conjunction only if its driver lies within this Manhattan distance
+# (um) of where the conjunction goes (Eco.conjunction)
+TERM_REACH = 60.0
 
 
 def plain(name):
@@ -304,8 +307,16 @@ class Eco:
         such ANDs that the logic already has and one spare gate for each further term."""
         inputs = {name: net for name, (net, _) in literals.items()}
         vectors, values, mask = self.evaluate_cone(inputs)
+        points = [self.centre(thing) for thing in near]
+        centroid = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         terms = []
         for net, value in values.values():
+            # A term whose driver lies far from where the AND goes would hang a long wire on a gate
+            # that synthesis sized for its own loads: the registers serve instead
+            source = scan_stitch.driver(net)
+            if not isinstance(source, odb.dbITerm) or \
+                    sum(abs(a - b) for a, b in zip(self.centre(source.getInst()), centroid)) > TERM_REACH:
+                continue
             for inverted, onset in ((False, value), (True, value ^ mask)):
                 if onset == 0:
                     continue
@@ -482,8 +493,12 @@ class Eco:
         return slew > self.slew_limit and (base is None or slew > base + 0.01)
 
     def repeat(self, net):
-        """Put the loads of a net that lie farther than REPEATER_REACH from its driver behind a pair
-        of spare inverters: the first beside the driver, the second halfway to those loads."""
+        """Put the loads of a net that lie farther than REPEATER_REACH from its driver behind a spare
+        repeater beside the driver: the free inverter or mux2 nearest to it. A mux2 with its select and
+        other input on the tie is a buffer, and alone drives the far loads; an inverter is the first of
+        a pair, the second taken where the least wire joins the first to those loads. A change uses up the inverter of the clusters
+        nearest to it first, and an inverter pair whose first stage lies far from a weak driver leaves
+        that driver on a long wire still, where a mux2 of the driver's own cluster is often free."""
         source = scan_stitch.driver(net)
         if not isinstance(source, odb.dbITerm):
             return False
@@ -495,13 +510,28 @@ class Eco:
         points = [self.centre(pin) for pin in far]
         end = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         name = re.sub(f"^{self.label}_", "", plain(net.getName())).replace("[", "_").replace("]", "").replace(".", "_")
-        # A net repeated again in a later round gets a numbered pair, since each new net needs a name
-        # of its own
+        # A net repeated again in a later round gets a numbered repeater, since each new net needs a
+        # name of its own
         self.repeats[name] = self.repeats.get(name, 0) + 1
         suffix = "_repeat" if self.repeats[name] == 1 else f"_repeat{self.repeats[name]}"
-        first = self.gate("inv", {"A": net}, f"{name}{suffix}_n", [origin])
-        halfway = ((origin[0] + end[0]) / 2, (origin[1] + end[1]) / 2)
-        second = self.gate("inv", {"A": first}, f"{name}{suffix}", [halfway])
+
+        def gap(inst):
+            return sum(abs(a - b) for a, b in zip(self.centre(inst), origin))
+        nearest = {kind: min((gap(inst) for inst in self.spares.get(kind, [])), default=math.inf)
+                   for kind in ("inv", "mux2")}
+        # A repeater farther from the driver than the reach, and than half the way to the far loads,
+        # leaves the driver on a long wire still
+        limit = max(REPEATER_REACH, sum(abs(a - b) for a, b in zip(end, origin)) / 2)
+        if min(nearest.values()) > limit:
+            print(f"{self.label}: no free inverter or mux2 within {limit:.0f} um of the driver of "
+                  f"{plain(net.getName())}", flush=True)
+            return False
+        if nearest["mux2"] < nearest["inv"]:
+            second = self.gate("mux2", {"S": LOW, "A0": net, "A1": LOW}, f"{name}{suffix}", [origin])
+        else:
+            # The second inverter where the least wire joins the first to the far loads
+            first = self.gate("inv", {"A": net}, f"{name}{suffix}_n", [origin])
+            second = self.gate("inv", {"A": first}, f"{name}{suffix}", [end])
         for pin in far:
             self.move(pin, second)
         print(f"{self.label}: {len(far)} loads of {plain(net.getName())} put behind a repeater", flush=True)
