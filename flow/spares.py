@@ -29,6 +29,10 @@ parser.add_argument("--goal", type=float, default=55.0,
                     help="largest distance in um from the logic area to a cluster centre")
 parser.add_argument("--register-goal", type=float, default=53.0,
                     help="largest distance in um from a register-clock flop to a register-clock spare flop")
+parser.add_argument("--dense-prefix", default="u_regs. u_ctrl.",
+                    help="name prefixes of the flops (register file and controller) whose logic gets denser spares")
+parser.add_argument("--dense-goal", type=float, default=30.0,
+                    help="largest distance in um from each of those flops to a cluster's centre")
 parser.add_argument("--reach", type=float, default=60.0,
                     help="the requirement's largest distance in um from the logic area to a spare of each kind")
 parser.add_argument("--margin", type=float, default=0.5, help="margin in um kept under the reach as placed")
@@ -50,11 +54,16 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 PREFIX = "sky130_fd_sc_hd__"
-CLUSTER = [("nand2", "nand2_1"), ("nor2", "nor2_1"), ("inv", "inv_1"), ("mux2", "mux2_1"), ("xor2", "xor2_1"),
-           ("flop", "sdfrtp_1")]
+# A cluster's cells. The inverter and the MUX2 are at drive 2, which has the footprint of drive 1, and the
+# NOR2 at drive 2, whose drive-1 output rises too slowly for a wire between clusters. The flop has no
+# reset (a change that needs one takes it through a gate), which saves more area than the NOR2 adds.
+# Lone register-clock flops keep a reset, for the register file's status bits.
+CLUSTER = [("nand2", "nand2_1"), ("nor2", "nor2_2"), ("inv", "inv_2"), ("mux2", "mux2_2"), ("xor2", "xor2_1"),
+           ("flop", "sdfxtp_1")]
+LONE_FLOP = "sdfrtp_1"
 TIE_MASTER = "conb_1"
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
-masters = {cell: db.findMaster(PREFIX + cell) for _, cell in CLUSTER + [("tie", TIE_MASTER)]}
+masters = {cell: db.findMaster(PREFIX + cell) for _, cell in CLUSTER + [("tie", TIE_MASTER), ("lone", LONE_FLOP)]}
 for cell, master in masters.items():
     if master is None:
         sys.exit(f"spares: no master {PREFIX}{cell}")
@@ -81,8 +90,9 @@ for inst in block.getInsts():
         continue
     cell_area += area(master)
 cluster_area = sum(area(masters[cell]) for _, cell in CLUSTER)
+gates_area = sum(area(masters[cell]) for kind, cell in CLUSTER if kind != "flop")
 tie_area = area(masters[TIE_MASTER])
-flop_area = area(masters[dict(CLUSTER)["flop"]])
+flop_area = area(masters[LONE_FLOP])
 
 # Rasterize the logic area: rows less macros with halos, hard blockages and the keep-out
 step = args.resolution
@@ -247,6 +257,7 @@ scan_enable = block.findBTerm(args.scan_enable)
 if scan_enable is None or scan_enable.getNet() is None:
     sys.exit(f"spares: no net on port {args.scan_enable}")
 flop_places = []
+flop_insts = []
 flop_clocks = []
 flop_enables = []
 for inst in block.getInsts():
@@ -256,6 +267,7 @@ for inst in block.getInsts():
     if root in clock_nets:
         x, y = scan_stitch.centre(inst)
         flop_places.append((x / dbu, y / dbu))
+        flop_insts.append(inst)
         flop_clocks.append(root)
         sce = inst.findITerm("SCE")
         flop_enables.append(sce.getNet() if sce is not None and scan_stitch.reaches(sce, scan_enable) else None)
@@ -278,23 +290,48 @@ while uncovered.any():
     uncovered &= numpy.hypot(register[:, 0] - register[best, 0],
                              register[:, 1] - register[best, 1]) > args.register_goal
 
-# The pool's size: the share of the final database's cell area, whose other cells are this stage's
-# grown by the growth factor. With n clusters and e lone flops, share = pool / (other + pool + ties).
-other = args.growth * cell_area
-lone = len(extra) * flop_area
-needed = math.ceil((args.share * (other + len(extra) * (flop_area + tie_area)) - lone)
-                   / (cluster_area - args.share * (cluster_area + tie_area)))
-print(f"spares: {cell_area:.0f} um2 of standard cells, {other:.0f} um2 expected on the final database, "
-      f"{cluster_area:.1f} um2 a cluster, {len(extra)} lone {args.register_clock} flops, "
-      f"{needed} clusters for {100 * args.share:.1f}%")
-
-# Cover the logic area within the goal. While the pool is short of its share, add a cluster at the
-# point of the logic area farthest from every centre, which shortens the worst reach.
+# Cover the logic area within the goal
 centres, worst = cover(args.goal)
 print(f"spares: {len(centres)} clusters cover the logic area within {args.goal:.1f} um, "
       f"worst {worst:.1f} um from the logic area to the nearest centre")
+
+# The register file and the controller hold the logic that functional changes most often touch (both of
+# the respin's changes do), and a change there takes several gates of one kind within a short span.
+# Clusters of gates alone (no flop) are added there, taken greedily at those flops until each has a
+# cluster centre within the dense goal.
+prefixes = tuple(args.dense_prefix.split())
+dense_places = numpy.array([place for place, inst in zip(flop_places, flop_insts) if inst.getName().startswith(prefixes)])
+dense = []
+if prefixes:
+    if len(dense_places) == 0:
+        sys.exit(f"spares: no flop named {' or '.join(prefixes)}*")
+    uncovered = nearest(centres, dense_places) > args.dense_goal
+    while uncovered.any():
+        reach = numpy.hypot(dense_places[:, None, 0] - dense_places[None, uncovered, 0],
+                            dense_places[:, None, 1] - dense_places[None, uncovered, 1]) <= args.dense_goal
+        best = int(reach.sum(axis=1).argmax())
+        dense.append(dense_places[best])
+        uncovered &= numpy.hypot(dense_places[:, 0] - dense_places[best, 0],
+                                 dense_places[:, 1] - dense_places[best, 1]) > args.dense_goal
+print(f"spares: {len(dense)} clusters of gates alone put every one of {len(dense_places)} flops named "
+      f"{' or '.join(prefixes)}* within {args.dense_goal:.0f} um of a cluster")
+
+# The pool's size: the share of the final database's cell area, whose other cells are this stage's
+# grown by the growth factor. With n clusters, e lone flops and g clusters of gates alone, share =
+# pool / (other + pool + ties).
+other = args.growth * cell_area
+fixed_pool = len(extra) * flop_area + len(dense) * gates_area
+fixed_ties = (len(extra) + len(dense)) * tie_area
+needed = math.ceil((args.share * (other + fixed_pool + fixed_ties) - fixed_pool)
+                   / (cluster_area - args.share * (cluster_area + tie_area)))
+print(f"spares: {cell_area:.0f} um2 of standard cells, {other:.0f} um2 expected on the final database, "
+      f"{cluster_area:.1f} um2 a cluster, {gates_area:.1f} um2 a cluster of gates alone, {len(extra)} lone "
+      f"{args.register_clock} flops, {needed} clusters for {100 * args.share:.1f}%")
+
+# While the pool is short of its share, add a cluster at the point of the logic area farthest from every
+# centre, which shortens the worst reach.
 if len(centres) < needed:
-    distance = nearest(centres, points)
+    distance = nearest(numpy.vstack([centres] + ([numpy.array(dense)] if dense else [])), points)
     added = []
     while len(centres) + len(added) < needed:
         far = int(distance.argmax())
@@ -303,8 +340,8 @@ if len(centres) < needed:
     centres = numpy.vstack([centres, added])
     print(f"spares: {len(added)} clusters added at the farthest points for the share, "
           f"worst {distance.max():.1f} um from the logic area to the nearest centre")
-clocks = numpy.array([args.clock] * len(centres) + [args.register_clock] * len(extra))
-centres = numpy.vstack([centres, extra])
+clocks = numpy.array([args.clock] * len(centres) + [args.register_clock] * len(extra) + ["gates"] * len(dense))
+centres = numpy.vstack([centres, extra] + ([numpy.array(dense)] if dense else []))
 
 # Take the scan enable from the nearest flop's branch of its buffer tree, if it has one
 enabled = numpy.array([net is not None for net in flop_enables])
@@ -409,10 +446,9 @@ def place_line(x, y, width, count=24):
 # Repair may size a spare flop up, since its scan output drives the next flop of its chain. The flop's
 # strip leaves room on its right for the widest drive, so that a sized-up flop, which keeps its left
 # edge, overlaps no fixed cell.
-flop_master = masters[dict(CLUSTER)["flop"]]
-flop_growth = max(master.getWidth() for master in
-                  (db.findMaster(flop_master.getName()[:-1] + drive) for drive in "1248") if master is not None)
-flop_growth -= flop_master.getWidth()
+def growth_room(flop_master):
+    return max(master.getWidth() for master in (db.findMaster(flop_master.getName()[:-1] + drive) for drive in "1248")
+               if master is not None) - flop_master.getWidth()
 
 # Build and place the clusters
 # Three lines on three rows, each narrower than the gap between two taps, so that each cell's centre
@@ -426,19 +462,22 @@ spare_area = 0.0
 row_height = block.getRows()[0].getSite().getHeight()
 
 
-def build(index, centre, clock, lone=False):
-    """Make, tie, clock and place the cluster spare_INDEX around a centre in um; a lone flop and its tie
-    cell alone where lone is set."""
+def build(index, centre, clock):
+    """Make, tie, clock and place the cluster spare_INDEX around a centre in um: a full cluster on a
+    clock of the design, a lone flop with its reset and its tie cell on the register clock, or gates and
+    their tie cell alone where the clock is "gates"."""
     global spare_area
-    enable = enable_near(centre)
+    lone = clock == args.register_clock
+    gates = clock == "gates"
     prefix = f"spare_{index:03d}"
     low = odb.dbNet_create(block, f"{prefix}_low")
     high = odb.dbNet_create(block, f"{prefix}_high")
-    q_net = odb.dbNet_create(block, f"{prefix}_q")
     instances = {}
     for role, cell in kinds.items():
-        if lone and role not in ("tie", "flop"):
+        if (lone and role not in ("tie", "flop")) or (gates and role == "flop"):
             continue
+        if lone and role == "flop":
+            cell = LONE_FLOP
         inst = odb.dbInst_create(block, masters[cell], f"{prefix}_{role}")
         instances[role] = inst
         scan_stitch.connect_supplies(inst, supplies)
@@ -457,13 +496,16 @@ def build(index, centre, clock, lone=False):
                 iterm.connect(low)
 
     # Clock the flop and loop it until the chains are stitched
-    flop = instances["flop"]
-    flop.findITerm("D").connect(low)
-    flop.findITerm("RESET_B").connect(high)
-    flop.findITerm("CLK").connect(clock_nets[str(clock)])
-    flop.findITerm("SCE").connect(enable)
-    flop.findITerm("Q").connect(q_net)
-    flop.findITerm("SCD").connect(q_net)
+    flop = instances.get("flop")
+    if flop is not None:
+        q_net = odb.dbNet_create(block, f"{prefix}_q")
+        flop.findITerm("D").connect(low)
+        if flop.findITerm("RESET_B") is not None:
+            flop.findITerm("RESET_B").connect(high)
+        flop.findITerm("CLK").connect(clock_nets[str(clock)])
+        flop.findITerm("SCE").connect(enable_near(centre))
+        flop.findITerm("Q").connect(q_net)
+        flop.findITerm("SCD").connect(q_net)
 
     # Keep the gates and their ties from optimization, but not the flop, which the tree must reach
     for role, inst in instances.items():
@@ -480,7 +522,7 @@ def build(index, centre, clock, lone=False):
         width = sum(instances[role].getMaster().getWidth() for role in line) + 2 * site_width * ("tie" in line)
         spares = sum(instances[role].getMaster().getWidth() for role in line if role != "tie")
         if "flop" in line:
-            width += flop_growth
+            width += growth_room(instances["flop"].getMaster())
         # The spares come first in a line: move the line so that they, not the line, centre on x
         (_, _, _, _, row), left = place_line(x + (width - spares) / 2, y + offset * row_height, width)
         for role in line:
@@ -494,7 +536,7 @@ def build(index, centre, clock, lone=False):
 
 
 for index, (centre, clock) in enumerate(zip(centres, clocks)):
-    build(index, centre, str(clock), lone=clock == args.register_clock)
+    build(index, centre, str(clock))
 
 
 def placed(role, clock=None):
@@ -525,9 +567,11 @@ while True:
 
 # Report the pool, and its share of the cell area expected on the final database
 register_count = int((clocks == args.register_clock).sum())
+gates_count = int((clocks == "gates").sum())
 total = cell_area + spare_area + len(centres) * tie_area
 final = other + spare_area + len(centres) * tie_area
-print(f"spares: {len(centres) - register_count} clusters and {register_count} lone flops on {args.register_clock}, "
+print(f"spares: {len(centres) - register_count - gates_count} clusters, {gates_count} clusters of gates alone and "
+      f"{register_count} lone flops on {args.register_clock}, "
       f"{spare_area:.0f} um2 = {100 * spare_area / total:.2f}% of {total:.0f} um2 of standard cells, "
       f"{100 * spare_area / final:.2f}% of the {final:.0f} um2 expected on the final database")
 for role, _ in CLUSTER:

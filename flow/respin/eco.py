@@ -21,7 +21,7 @@ MASTERS = {
     "inv": re.compile(r"__inv_\d+$"),
     "mux2": re.compile(r"__mux2_\d+$"),
     "xor2": re.compile(r"__xor2_\d+$"),
-    "flop": re.compile(r"__sdfrtp_\d+$"),
+    "flop": re.compile(r"__sdf[rx]tp_\d+$"),
     "tie": re.compile(r"__conb_\d+$"),
 }
 PINS = {
@@ -30,7 +30,7 @@ PINS = {
     "inv": ({"A"}, "Y"),
     "mux2": ({"A0", "A1", "S"}, "X"),
     "xor2": ({"A", "B"}, "X"),
-    "flop": ({"D", "SCD", "SCE", "RESET_B", "CLK"}, "Q"),
+    "flop": ({"D", "SCD", "SCE", "CLK"}, "Q"),
 }
 TEST_PINS = ("SCD", "SCE")
 LOW = object()
@@ -43,9 +43,24 @@ ROUNDS = 4
 SLEW_SHARE = 0.9
 # Loads farther than this from a net's driver go behind a repeater when the net's slew is over
 REPEATER_REACH = 40.0
+# An existing net is tapped only if its driver's output transition at WEAK_SLEW (ns) into WEAK_LOAD (pF)
+# is at most WEAK_DRIVE times WEAK_REFERENCE's (Eco.weak)
+WEAK_DRIVE = 2.0
+WEAK_SLEW = 0.2
+WEAK_LOAD = 0.03
+WEAK_REFERENCE = "sky130_fd_sc_hd__inv_1"
+# Slew repair (Eco.repair_slew): steps at most, and free spares of a kind tried for each gate moved
+REPAIR_STEPS = 20
+MOVE_CHOICES = 4
+# Largest Manhattan distance (um) between two gates of the change whose functions a repair step exchanges
+SWAP_REACH = 250.0
 # An existing AND term is used in a conjunction only if its driver lies within this Manhattan distance
 # (um) of where the conjunction goes (Eco.conjunction)
 TERM_REACH = 60.0
+
+
+class Refused(Exception):
+    """A step that the change's rules do not allow, such as a gate over GATE_LIMIT."""
 
 
 def plain(name):
@@ -89,8 +104,17 @@ class Eco:
         self.dbu = self.block.getDbUnitsPerMicron()
         self.used = []
         self.touched = {}
+        # Every connection made, as (pin, net it left), the nets created and each spare pin's first net,
+        # so that a trial of a repair step can be undone (Eco.checkpoint, Eco.rollback)
+        self.journal = []
+        self.created = []
+        self.original = {}
+        self.quiet = False
 
         self.functions = cell_functions(os.environ.get("STD_LIB_SLOW") or LIBERTY)
+        with open(os.environ["STD_LIB_SLOW"]) as handle:
+            self.liberty = handle.read()
+        self.drives = {}
 
         # Index the instances by plain name once, since the names carry escapes
         self.instances = {plain(inst.getName()): inst for inst in self.block.getInsts()}
@@ -289,6 +313,18 @@ class Eco:
             del values[net.getId()]
         return {name: vectors[name] for name in inputs}, values, mask
 
+    def weak(self, net):
+        """Whether a net's driver is too weak to take a new branch: its output transition at the slow
+        corner into WEAK_LOAD is over WEAK_DRIVE times an inv_1's (a nor2_1 or an xnor2_1, not a nand2_1
+        or a flop)."""
+        source = scan_stitch.driver(net)
+        if not isinstance(source, odb.dbITerm):
+            return True
+        master = source.getInst().getMaster().getName()
+        if master not in self.drives:
+            self.drives[master] = output_transition(self.liberty, master) / output_transition(self.liberty, WEAK_REFERENCE)
+        return self.drives[master] > WEAK_DRIVE
+
     def find(self, target, inputs, spare_inputs=8):
         """An existing net whose function of the given nets (register outputs) is the target or its
         inverse, as (net, inverted), or None. The target takes one bit vector per input name. Gates
@@ -296,7 +332,7 @@ class Eco:
         vectors, values, mask = self.evaluate_cone(inputs, spare_inputs=spare_inputs)
         wanted = target(**vectors) & mask
         for net, value in values.values():
-            if value in (wanted, wanted ^ mask):
+            if value in (wanted, wanted ^ mask) and not self.weak(net):
                 print(f"{self.label}: found {plain(net.getName())}{' inverted' if value != wanted else ''} "
                       f"as {', '.join(inputs)} give it", flush=True)
                 return net, value != wanted
@@ -314,7 +350,7 @@ class Eco:
             # A term whose driver lies far from where the AND goes would hang a long wire on a gate
             # that synthesis sized for its own loads: the registers serve instead
             source = scan_stitch.driver(net)
-            if not isinstance(source, odb.dbITerm) or \
+            if not isinstance(source, odb.dbITerm) or self.weak(net) or \
                     sum(abs(a - b) for a, b in zip(self.centre(source.getInst()), centroid)) > TERM_REACH:
                 continue
             for inverted, onset in ((False, value), (True, value ^ mask)):
@@ -390,23 +426,76 @@ class Eco:
         if self.block.findNet(name) is not None:
             sys.exit(f"{self.label}: net {name} exists already")
         net = odb.dbNet_create(self.block, name)
+        self.created.append(net)
         self.touch(net)
         return net
 
-    def connect(self, iterm, net):
+    def connect(self, iterm, net, journal=True):
+        """Put a pin on a net, or on none where net is None."""
         # Lift dont_touch on the spare and the nets for the edit alone, then restore it
         inst = iterm.getInst()
-        nets = [other for other in (iterm.getNet(), net) if other is not None]
+        previous = iterm.getNet()
+        nets = [other for other in (previous, net) if other is not None]
         for other in nets:
             self.touch(other)
+        key = (inst.getId(), iterm.getMTerm().getName())
+        if key not in self.original:
+            self.original[key] = previous
+        if journal:
+            self.journal.append((iterm, previous))
         held = [thing for thing in [inst] + nets if thing.isDoNotTouch()]
         for thing in held:
             thing.setDoNotTouch(False)
-        if iterm.getNet() is not None:
+        if previous is not None:
             iterm.disconnect()
-        iterm.connect(net)
+        if net is not None:
+            iterm.connect(net)
         for thing in held:
             thing.setDoNotTouch(True)
+
+    # Trials
+
+    def checkpoint(self):
+        return (len(self.journal), len(self.created), list(self.used), {kind: list(insts) for kind, insts in self.spares.items()},
+                dict(self.touched), dict(self.base_slews), dict(self.repeats), dict(self.original))
+
+    def rollback(self, point):
+        """Undo every connection and net since the checkpoint."""
+        journal, created, used, spares, touched, base_slews, repeats, original = point
+        while len(self.journal) > journal:
+            iterm, previous = self.journal.pop()
+            self.connect(iterm, previous, journal=False)
+        while len(self.created) > created:
+            net = self.created.pop()
+            if list(net.getITerms()):
+                sys.exit(f"{self.label}: {net.getName()} keeps pins after a rollback")
+            odb.dbNet_destroy(net)
+        self.used, self.spares, self.touched = used, spares, touched
+        self.base_slews, self.repeats, self.original = base_slews, repeats, original
+
+    def relocate(self, inst, other):
+        """Move a spare gate's function to another free spare of its kind: the other takes each net that
+        the change gave the first, and the first goes back to the nets it had."""
+        entry = next(entry for entry in self.used if entry[0].getId() == inst.getId())
+        _, kind, role, _ = entry
+        for iterm in inst.getITerms():
+            name = iterm.getMTerm().getName()
+            key = (inst.getId(), name)
+            if key not in self.original or iterm.getNet() == self.original[key]:
+                continue
+            net = iterm.getNet()
+            self.connect(iterm, self.original[key])
+            self.connect(self.pin(other, name), net)
+        self.spares[kind].remove(other)
+        self.spares[kind].append(inst)
+        inputs = [pin.getNet() for pin in other.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+        ends = [self.centre(net) for net in inputs if not scan_stitch.is_constant(net)]
+        output = [pin.getNet() for pin in other.getITerms() if pin.isOutputSignal() and pin.getNet() is not None]
+        ends += [self.centre(load) for net in output for load in scan_stitch.loads(net)]
+        place = self.centre(other)
+        distance = max((abs(place[0] - x) + abs(place[1] - y) for x, y in ends), default=0.0)
+        self.used[self.used.index(entry)] = (other, kind, role, distance)
+        return True
 
     def take(self, kind, near, role, clock=None, inputs=()):
         """Free spare of a kind that needs the least new wire: the sum of its Manhattan distances to
@@ -438,9 +527,10 @@ class Eco:
         self.used.append((best, kind, role, distance))
         gates = sum(1 for _, used_kind, _, _ in self.used if used_kind != "flop")
         if gates > GATE_LIMIT:
-            sys.exit(f"{self.label}: {gates} spare gates, over the limit of {GATE_LIMIT}")
-        print(f"{self.label}: {role}: {plain(best.getName())} ({kind}), longest new connection {distance:.1f} um",
-              flush=True)
+            raise Refused(f"{self.label}: {gates} spare gates, over the limit of {GATE_LIMIT}")
+        if not self.quiet:
+            print(f"{self.label}: {role}: {plain(best.getName())} ({kind}), longest new connection {distance:.1f} um",
+                  flush=True)
         return best
 
     def gate(self, kind, inputs, role, near=None, output=None):
@@ -471,6 +561,39 @@ class Eco:
         """Move a load pin onto another net."""
         self.connect(iterm, net)
 
+    def swap(self, inst, other):
+        """Exchange the functions of two spare gates of one kind that the change uses."""
+        nets = {}
+        for gate in (inst, other):
+            nets[gate.getId()] = {}
+            for iterm in gate.getITerms():
+                name = iterm.getMTerm().getName()
+                key = (gate.getId(), name)
+                if key in self.original and iterm.getNet() != self.original[key]:
+                    nets[gate.getId()][name] = iterm.getNet()
+                    self.connect(iterm, self.original[key])
+        for gate, partner in ((inst, other), (other, inst)):
+            for name, net in nets[partner.getId()].items():
+                self.connect(self.pin(gate, name), net)
+        first = next(index for index, entry in enumerate(self.used) if entry[0].getId() == inst.getId())
+        second = next(index for index, entry in enumerate(self.used) if entry[0].getId() == other.getId())
+        (a, kind, role_a, distance_a), (b, _, role_b, distance_b) = self.used[first], self.used[second]
+        self.used[first] = (a, kind, role_b, distance_b)
+        self.used[second] = (b, kind, role_a, distance_a)
+        return True
+
+    def links(self, inst):
+        """Centres of the drivers and loads that a spare gate of the change connects to."""
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or scan_stitch.is_constant(net):
+                continue
+            for pin in list(net.getITerms()):
+                if pin.getInst().getId() != inst.getId():
+                    points.append(self.centre(pin))
+        return points
+
     # Slew before routing
 
     def estimate_slews(self):
@@ -492,7 +615,7 @@ class Eco:
         slew, base, _ = entry
         return slew > self.slew_limit and (base is None or slew > base + 0.01)
 
-    def repeat(self, net):
+    def repeat(self, net, kinds=("inv", "mux2")):
         """Put the loads of a net that lie farther than REPEATER_REACH from its driver behind a spare
         repeater beside the driver: the free inverter or mux2 nearest to it. A mux2 with its select and
         other input on the tie is a buffer, and alone drives the far loads; an inverter is the first of
@@ -517,16 +640,16 @@ class Eco:
 
         def gap(inst):
             return sum(abs(a - b) for a, b in zip(self.centre(inst), origin))
-        nearest = {kind: min((gap(inst) for inst in self.spares.get(kind, [])), default=math.inf)
-                   for kind in ("inv", "mux2")}
+        nearest = {kind: min((gap(inst) for inst in self.spares.get(kind, [])), default=math.inf) for kind in kinds}
         # A repeater farther from the driver than the reach, and than half the way to the far loads,
         # leaves the driver on a long wire still
         limit = max(REPEATER_REACH, sum(abs(a - b) for a, b in zip(end, origin)) / 2)
         if min(nearest.values()) > limit:
-            print(f"{self.label}: no free inverter or mux2 within {limit:.0f} um of the driver of "
-                  f"{plain(net.getName())}", flush=True)
+            if not self.quiet:
+                print(f"{self.label}: no free {' or '.join(kinds)} within {limit:.0f} um of the driver of "
+                      f"{plain(net.getName())}", flush=True)
             return False
-        if nearest["mux2"] < nearest["inv"]:
+        if nearest.get("mux2", math.inf) < nearest.get("inv", math.inf):
             second = self.gate("mux2", {"S": LOW, "A0": net, "A1": LOW}, f"{name}{suffix}", [origin])
         else:
             # The second inverter where the least wire joins the first to the far loads
@@ -534,25 +657,94 @@ class Eco:
             second = self.gate("inv", {"A": first}, f"{name}{suffix}", [end])
         for pin in far:
             self.move(pin, second)
-        print(f"{self.label}: {len(far)} loads of {plain(net.getName())} put behind a repeater", flush=True)
+        if not self.quiet:
+            print(f"{self.label}: {len(far)} loads of {plain(net.getName())} put behind a repeater", flush=True)
         return True
 
+    def score(self, slews):
+        """How far a plan is from the slew limit: the sum of the excess over it of the nets that
+        Eco.over counts, then the worst estimate."""
+        return (round(sum(slew - self.slew_limit for slew, base, net in slews if self.over((slew, base, net))), 4),
+                round(max((slew for slew, _, _ in slews), default=0.0), 4))
+
+    def fixes(self, net):
+        """Steps that may bring a net's slew down, as (description, step): a repeater of each kind beside
+        its driver, or a spare gate of this change on the net moved to another free spare of its kind,
+        one of the MOVE_CHOICES nearest to the net's driver (for a load) or to its loads (for the
+        driver). Flops stay where they are taken: their clock and chain come with the place."""
+        steps = [("mux2 repeater", lambda: self.repeat(net, ("mux2",))),
+                 ("inverter pair", lambda: self.repeat(net, ("inv",)))]
+        own = {entry[0].getId(): entry[1] for entry in self.used}
+        source = scan_stitch.driver(net)
+        loads = scan_stitch.loads(net)
+        gates = []
+        if isinstance(source, odb.dbITerm) and own.get(source.getInst().getId(), "flop") != "flop":
+            points = [self.centre(pin) for pin in loads]
+            gates.append((source.getInst(), (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))))
+        if isinstance(source, odb.dbITerm):
+            gates += [(pin.getInst(), self.centre(source.getInst())) for pin in loads
+                      if own.get(pin.getInst().getId(), "flop") != "flop"]
+        for inst, toward in gates:
+            kind = own[inst.getId()]
+            links = self.links(inst)
+            middle = (sum(p[0] for p in links) / len(links), sum(p[1] for p in links) / len(links)) if links else toward
+            choices = []
+            for point in (toward, middle):
+                ranked = sorted(self.spares.get(kind, []),
+                                key=lambda other: sum(abs(a - b) for a, b in zip(self.centre(other), point)))
+                choices += [other for other in ranked[:MOVE_CHOICES] if other not in choices]
+            for other in choices:
+                steps.append((f"{plain(inst.getName())} moved to {plain(other.getName())}",
+                              lambda inst=inst, other=other: self.relocate(inst, other)))
+            for other, other_kind, _, _ in self.used:
+                if other_kind == kind and other.getId() != inst.getId() and \
+                        sum(abs(a - b) for a, b in zip(self.centre(other), self.centre(inst))) <= SWAP_REACH:
+                    steps.append((f"{plain(inst.getName())} swapped with {plain(other.getName())}",
+                                  lambda inst=inst, other=other: self.swap(inst, other)))
+        return steps
+
     def repair_slew(self):
-        """Estimate the slew of every changed net; where one is over SLEW_SHARE of the limit, put its
-        far loads behind a repeater and estimate again. Stop before routing if that does not serve."""
-        for attempt in range(4):
-            self.slews = self.estimate_slews()
+        """Estimate the slew of every changed net. While one is over SLEW_SHARE of the limit, try each
+        step of Eco.fixes on the worst, estimate again after each and undo it, then take the step that
+        brings the plan nearest the limit (Eco.score), if any brings it nearer. Stop before routing
+        where that does not serve."""
+        self.slews = self.estimate_slews()
+        score = self.score(self.slews)
+        for entry in self.slews[:5]:
+            print(f"{self.label}: estimated slew {describe_slew(entry)}", flush=True)
+        for step in range(REPAIR_STEPS):
             over = [entry for entry in self.slews if self.over(entry)]
-            for entry in self.slews[:5]:
-                print(f"{self.label}: estimated slew {describe_slew(entry)}", flush=True)
             if not over:
                 return
-            if attempt == 3 or not any([self.repeat(net) for _, _, net in over]):
+            net = over[0][2]
+            best = None
+            for description, action in self.fixes(net):
+                point = self.checkpoint()
+                self.quiet = True
+                try:
+                    done = action()
+                except Refused:
+                    done = False
+                self.quiet = False
+                if done:
+                    trial = self.score(self.estimate_slews())
+                    print(f"{self.label}: repair step {step + 1} on {plain(net.getName())}: {description}: "
+                          f"excess {trial[0]:.3f} ns, worst {trial[1]:.3f} ns", flush=True)
+                    if best is None or trial < best[0]:
+                        best = (trial, description, action)
+                self.rollback(point)
+            if best is None or best[0] >= score:
                 break
-        sys.exit(f"{self.label}: estimated slew over {self.slew_limit:.3f} ns on " +
-                 ", ".join(describe_slew(entry) for entry in over))
-
-    # Routing and results
+            print(f"{self.label}: repair step {step + 1}: {best[1]}", flush=True)
+            best[2]()
+            self.slews = self.estimate_slews()
+            score = self.score(self.slews)
+            for entry in self.slews[:5]:
+                print(f"{self.label}: estimated slew {describe_slew(entry)}", flush=True)
+        over = [entry for entry in self.slews if self.over(entry)]
+        if over:
+            sys.exit(f"{self.label}: estimated slew over {self.slew_limit:.3f} ns on " +
+                     ", ".join(describe_slew(entry) for entry in over))
 
     def check_loops(self):
         """Stop where a spare gate's output comes back to one of its inputs through gates alone."""
@@ -698,6 +890,45 @@ def cell_functions(path):
     if not functions:
         sys.exit(f"eco: no cell functions in {path}")
     return {cell: pins for cell, pins in functions.items() if pins}
+
+
+def output_transition(liberty, master):
+    """Worst rise or fall transition in ns of a cell's output at WEAK_SLEW input slew into WEAK_LOAD,
+    interpolated in its Liberty tables."""
+    start = liberty.find(f'cell ("{master}")')
+    if start < 0:
+        sys.exit(f"eco: {master} is not in the slow corner's Liberty")
+    end = liberty.find("\n    cell (", start + 1)
+    text = liberty[start:end if end > 0 else len(liberty)]
+    worst = None
+    for match in re.finditer(r'\b(?:rise|fall)_transition\s*\("?\w+"?\)\s*\{(.*?)\}', text, re.S):
+        table = match.group(1)
+        index = [[float(value) for value in re.search(rf'index_{axis}\s*\(\s*"([^"]+)"', table).group(1).split(",")]
+                 for axis in (1, 2)]
+        rows = [[float(value) for value in row.split(",")]
+                for row in re.findall(r'"([^"]+)"', re.search(r'values\s*\((.*?)\);', table, re.S).group(1))]
+        value = interpolate(index, rows, WEAK_SLEW, WEAK_LOAD)
+        worst = value if worst is None else max(worst, value)
+    if worst is None:
+        sys.exit(f"eco: no output transition table for {master}")
+    return worst
+
+
+def interpolate(index, rows, first, second):
+    """Bilinear interpolation in a Liberty table, clamped to its range."""
+    def bracket(axis, value):
+        value = min(max(value, axis[0]), axis[-1])
+        for low in range(len(axis) - 1):
+            if axis[low] <= value <= axis[low + 1]:
+                return low, (value - axis[low]) / (axis[low + 1] - axis[low])
+        return len(axis) - 2, 1.0
+
+    row, row_share = bracket(index[0], first)
+    column, column_share = bracket(index[1], second)
+
+    def at(line):
+        return rows[line][column] + column_share * (rows[line][column + 1] - rows[line][column])
+    return at(row) + row_share * (at(row + 1) - at(row))
 
 
 def describe_slew(entry):
