@@ -77,18 +77,22 @@ for inst in block.getInsts():
         entry["register"] = clock_port(inst.findITerm("CLK")) == args.register_clock
     entry.setdefault("kinds", []).append(match.group(2))
 
-# A cluster with a flop alone (and its tie cell) is a lone register-clock flop
-lone = 0
+# A cluster with a flop alone (and its tie cell) is a lone register-clock flop, and one without a flop
+# a cluster of gates alone
+lone = gates = 0
 for entry in clusters.values():
     entry["lone"] = set(entry["kinds"]) <= {"flop", "tie"}
+    entry["gates"] = "flop" not in entry["kinds"]
     lone += entry["lone"]
+    gates += entry["gates"]
 data = {"die": die, "keepout": [die[2] - args.keepout, die[3] - args.keepout, die[2], die[3]], "macros": macros,
         "clusters": list(clusters.values()),
-        "title": args.title or f"{len(clusters) - lone} spare clusters and {lone} lone flops"}
+        "title": args.title or f"{len(clusters) - lone - gates} spare clusters, {gates} of gates alone, "
+                               f"{lone} lone flops"}
 picture = Path(args.picture)
 json_path = picture.with_suffix(".json")
 json_path.write_text(json.dumps(data))
-print(f"spare_map: {len(clusters) - lone} clusters, {lone} lone flops -> {json_path}")
+print(f"spare_map: {len(clusters) - lone - gates} clusters, {gates} of gates alone, {lone} lone flops -> {json_path}")
 status = subprocess.call(["klayout", "-b", "-r", os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                              "spare_render.py"),
                           "-rd", f"data={json_path}", "-rd", f"picture={picture}"])

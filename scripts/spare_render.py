@@ -32,6 +32,7 @@ keepout = layer(0xffffff, 0x404040, False)
 cells = layer(0x1f5fbf, 0x1f5fbf, True)
 markers = layer(0x1f5fbf, 0x1f5fbf, True)
 lone = layer(0xd0301f, 0xd0301f, True)
+gates = layer(0x1f9f3f, 0x1f9f3f, True)
 words = layer(0x000000, 0x000000, True)
 
 add(logic, values["die"])
@@ -40,13 +41,14 @@ for macro in values["macros"]:
     add(macros, macro["box"])
 add(keepout, values["keepout"])
 # Each cluster as a 10 um square marker at its flop, in red where the flop is on the register clock
-# (6 um for a lone flop)
+# (6 um for a lone flop); a cluster of gates alone as an 8 um green square at its first cell
 for cluster in values["clusters"]:
     x0, y0, x1, y1 = cluster.get("flop", cluster["cells"][0])
     x, y = (x0 + x1) / 2, (y0 + y1) / 2
-    size = 3 if cluster["lone"] else 5
-    add(lone if cluster.get("register") else markers, [x - size, y - size, x + size, y + size])
-text = db.Text(values["title"] + "  (blue: clk flop, red: aclk flop)",
+    size = 3 if cluster["lone"] else 4 if cluster.get("gates") else 5
+    shapes = lone if cluster.get("register") else gates if cluster.get("gates") else markers
+    add(shapes, [x - size, y - size, x + size, y + size])
+text = db.Text(values["title"] + "  (blue: clk flop, red: aclk flop, green: gates alone)",
                db.Trans(db.Vector(0, int((values["die"][3] + 15) * micron))))
 text.size = 30 * micron
 top.shapes(words).insert(text)
