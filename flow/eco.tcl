@@ -190,7 +190,11 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     if {$span ne "" && [lindex $span 1] - [lindex $span 0] >= $width} {
         set x [expr {max([lindex $span 0], min($x, [lindex $span 1] - $width))}]
+        # OpenDB moves no LOCKED cell (ODB-0359): unlock it for the move, and lock it again so that
+        # the legalization below keeps it where it now fits
+        $inst setPlacementStatus PLACED
         $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
         puts "eco: $name resized to $new in its row, at x [format %.2f [expr {double($x) / [$block getDbUnitsPerMicron]}]] um"
     } else {
         # Undo the resize and buffer the cell's output beside it instead: the weak cell then drives
