@@ -305,10 +305,15 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Take delay stages off the root of the ungated register tree while its flops are clocked more than
-# 0.2 ns (about half a stage) after the mean of clk at the slow corner. The tree builder balances it
-# against the gated branches coarsely: 0.53 ns late at the slow corner and 0.27 ns at the fast one,
-# the ungated flops took most of the 536 hold buffers, 201 of them on spare flops' scan inputs.
+# Take delay stages off the root of the ungated register tree while its flops are clocked after the
+# mean of clk at the slow corner by more than the next stage's own delay, so that the tree ends late
+# by less than a stage and never early. The tree builder balances it against the gated branches
+# coarsely: 0.53 ns late at the slow corner and 0.27 ns at the fast one, the ungated flops took most
+# of the 536 hold buffers, 201 of them on spare flops' scan inputs. After routing, the ungated tree's
+# flops arrive about 0.4 ns earlier against the mean than these placement estimates say (the gated
+# branches' longer wires gain more delay), and the port registers are ungated: in the seventh release
+# run a third stage of 0.41 ns came off at 0.21 ns late (the rule then was 0.2 ns), and the port
+# registers arrived up to 0.61 ns before the mean on sign-off's parasitics, over the 0.5 ns bar.
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -331,10 +336,16 @@ while {$register_root ne "NULL"} {
     set late [expr {[mean_register_arrival $register_root] - [mean_clock_arrival clk ss_100C_1v60]}]
     puts [format "cts: ungated register tree %.3f ns after the mean of clk at ss_100C_1v60, %d delay stages taken off" $late $trimmed]
     set stage [[[[[$register_root getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
-    if {$late < 0.2 || $stage eq "NULL" || ![string match delaybuf_* [[$stage getInst] getName]]} {
+    if {$stage eq "NULL" || ![string match delaybuf_* [[$stage getInst] getName]]} {
         break
     }
     set buffer [$stage getInst]
+    set delay [expr {[get_property [sta::find_pin [$buffer getName]/X] arrival_max_rise]
+                     - [get_property [sta::find_pin [$buffer getName]/A] arrival_max_rise]}]
+    if {$late < $delay} {
+        puts [format "cts: the next stage, %s, takes %.3f ns: kept" [$buffer getName] $delay]
+        break
+    }
     set feed [[$buffer findITerm A] getNet]
     set fed [[$buffer findITerm X] getNet]
     foreach iterm [$fed getITerms] {
