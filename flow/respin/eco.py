@@ -810,9 +810,15 @@ class Eco:
         # the router moved aside, the route has no fix here: the router gives the same result from the
         # same start. The spare used by this change that lies nearest to such a via is then given up,
         # and flow/respin.mk runs the change again without it, so that its nets take another way.
+        # A routing violation that the rounds leave is handled alike: the spare nearest to its marker
+        # is given up.
         outside = self.result["li1_outside"]
         stuck = [(x, y) for _, _, x, y, net in outside if net not in self.touched] or \
             [(x, y) for _, _, x, y, _ in outside]
+        if not stuck and self.result.get("violations"):
+            stuck = [tuple(centre) for centre in self.result.get("markers", [])]
+            if not stuck:
+                sys.exit(f"{self.label}: {self.result['violations']} routing violations without a marker to place")
         self.retry = None
         if stuck:
             def gap(inst):
@@ -822,8 +828,9 @@ class Eco:
             self.retry = self.avoid + [plain(nearest.getName())]
             with open(os.path.join(reports, f"{self.label}_avoid.txt"), "w") as handle:
                 handle.write(",".join(self.retry) + "\n")
-            print(f"{self.label}: {len(outside)} vias change li1; {plain(nearest.getName())}, "
-                  f"{gap(nearest):.1f} um from the nearest, is given up for the next try", flush=True)
+            print(f"{self.label}: {len(outside)} vias change li1 and {self.result.get('violations', 0)} routing "
+                  f"violations are left; {plain(nearest.getName())}, {gap(nearest):.1f} um from the nearest, is "
+                  f"given up for the next try", flush=True)
 
     def finish(self, output_odb, report_file):
         result = self.result

@@ -47,6 +47,15 @@ def tcl(command):
     design.evalTclString(command)
 
 
+def marker_centres(text):
+    """Centres in database units of the markers of a design-rule report."""
+    centres = []
+    for box in re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+        x0, y0, x1, y1 = (round(float(value) * 1000) for value in box)
+        centres.append(((x0 + x1) // 2, (y0 + y1) // 2))
+    return centres
+
+
 def count(command):
     text = design.evalTclString(command)
     if not re.fullmatch(r"\d+", text or ""):
@@ -130,6 +139,49 @@ tcl(f"detailed_route -verbose 1 -output_drc {args.reports}/{args.label}_route_dr
 violations = count("drt::detailed_route_num_drvs")
 for blockage in blockages:
     odb.dbObstruction_destroy(blockage)
+
+# A marker against one of the met1 blockages above is no fault of the layout, since the blockage exists
+# only for this route: where the router could not keep a net off one, a design-rule check of the
+# marker's surroundings without it decides instead.
+route_report = f"{args.reports}/{args.label}_route_drc.rpt"
+where = []
+if violations:
+    if not os.path.exists(route_report):
+        sys.exit(f"{label}: the router wrote no report of its {violations} violations")
+    with open(route_report) as handle:
+        where = marker_centres(handle.read())
+if violations and blockages:
+    if not os.path.exists(route_report):
+        sys.exit(f"{label}: the router wrote no report of its {violations} violations")
+    with open(route_report) as handle:
+        markers = re.split(r"(?=violation type:)", handle.read())
+    markers = [marker for marker in markers if marker.strip()]
+    if len(markers) != violations:
+        sys.exit(f"{label}: {len(markers)} markers in {route_report} for {violations} violations")
+    against = []
+    for marker in markers:
+        if re.search(r"srcs:.*\bobstruction\b", marker):
+            box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", marker)
+            if box is None:
+                sys.exit(f"{label}: a marker in {route_report} has no box: {marker.strip()}")
+            against.append([round(float(value) * 1000) for value in box.groups()])
+    where = [centre for marker in markers if not re.search(r"srcs:.*\bobstruction\b", marker)
+             for centre in marker_centres(marker)]
+    if against:
+        recheck = f"{args.reports}/{args.label}_blockage_drc.rpt"
+        if os.path.exists(recheck):
+            os.remove(recheck)
+        tcl(f"drt::check_drc -box {{{min(b[0] for b in against) - 2000} {min(b[1] for b in against) - 2000} "
+            f"{max(b[2] for b in against) + 2000} {max(b[3] for b in against) + 2000}}} -output_file {recheck}")
+        if not os.path.exists(recheck):
+            sys.exit(f"{label}: the design-rule check without the blockages wrote no report")
+        with open(recheck) as handle:
+            text = handle.read()
+        found = len(re.findall(r"violation type", text))
+        where += marker_centres(text)
+        print(f"{label}: {len(against)} router markers against this round's met1 blockages; without them "
+              f"{found} design-rule markers there", flush=True)
+        violations += found - len(against)
 
 # Check the antennas
 antenna_report = f"{args.reports}/{args.label}_antennas.rpt"
@@ -224,7 +276,9 @@ if put_back:
     if not os.path.exists(check):
         sys.exit(f"{label}: the design-rule check of the vias put back wrote no report")
     with open(check) as handle:
-        markers = len(re.findall(r"violation type", handle.read()))
+        text = handle.read()
+    markers = len(re.findall(r"violation type", text))
+    where += marker_centres(text)
     for via_name, x, y, name in put_back:
         print(f"{label}: via {via_name} of {plain(name)} put back at ({x / 1000:.2f}, {y / 1000:.2f})", flush=True)
     print(f"{label}: {markers} design-rule markers within 3 um of the vias put back", flush=True)
@@ -257,7 +311,7 @@ state["blocked"] = sorted({(x, y) for x, y in map(tuple, state.get("blocked", []
 state["reroute"] = sorted({net for _, _, net in fixes})
 state["antenna"] = antenna_names
 state["stuck"] = sorted(set(stuck))
-state |= {"violations": violations, "antennas": antennas, "rerouted": rerouted, "li1_added": len(added),
+state |= {"violations": violations, "markers": where, "antennas": antennas, "rerouted": rerouted, "li1_added": len(added),
           "li1_removed": len(removed), "li1_outside": [[words, via, x, y, net] for words, (via, x, y), net in outside]}
 # Fixes on the change's own nets go on even where another net is stuck, since the stuck net may come
 # back once the change's nets take another way
