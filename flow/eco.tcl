@@ -112,6 +112,49 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
+# The checker above held some SRAM output pins to a limit looser than their Liberty bus's
+# max_capacitance, which sign-off applies: in the ninth release run u_post2.u_macro/dout1[2] carried
+# 28.47 fF here and at sign-off against 27.56 fF, and was not listed. Each SRAM output's net is also
+# measured at the slow corner against the smallest max_capacitance of its macro's output buses.
+set output_limits [dict create]
+foreach lib $::env(MACRO_LIBS) {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} {
+        error "eco: no cell in $lib"
+    }
+    set limit ""
+    foreach {-> value} [regexp -all -inline {direction\s*:\s*output\s*;\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+        if {$limit eq "" || $value < $limit} {
+            set limit $value
+        }
+    }
+    if {$limit eq ""} {
+        error "eco: no max_capacitance on an output bus of $cell in $lib"
+    }
+    dict set output_limits $cell $limit
+}
+set scene [sta::find_scene ss_100C_1v60]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || ![dict exists $output_limits $master]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $overloaded [$net getName]]} {
+            continue
+        }
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set load [expr {[sta::Net_capacitance [$pin net] $scene max] * 1e12}]
+        if {$load > [dict get $output_limits $master]} {
+            puts [format "eco: %s/%s drives %.2f fF, over its bus's %.2f fF" [$inst getName] \
+                [[$iterm getMTerm] getName] [expr {$load * 1e3}] [expr {[dict get $output_limits $master] * 1e3}]]
+            dict set overloaded [$net getName] $net
+        }
+    }
+}
 
 # Repair hold, and slew where the stage's settings ask for it, inside an incremental global route,
 # so that the nets the repair creates are routed and timed on their routes. Setup repair is left
