@@ -354,10 +354,17 @@ was made.
        reads that signal through two inverters and their new wire (the second inverter's longest
        connection is 104.8 um).
      - major on the lattice pool
-     - Kept for release 1.0: the function is the same and the path has slack. A NAND2 or NOR2 with
-       both inputs on the net would serve as the first inverter where no inverter is near; not
-       written. On the lattice pool (one inverter a cluster, clusters about 95 um apart) it stops
-       Change 1: three repeater pairs from inverters up to 269 um away left 0.905 ns (run record
-       *Fourth and fifth release runs: the spare pool on a lattice*). Open.
+     - Kept for release 1.0: the function is the same and the path has slack. On the lattice pool (one
+       inverter a cluster, clusters about 95 um apart) it stopped Change 1: three repeater pairs from
+       inverters up to 269 um away left 0.905 ns (run record *Fourth and fifth release runs: the spare
+       pool on a lattice*). Changed since: the repair takes a free MUX2 beside the driver as a
+       one-stage buffer where one is nearer than an inverter, refuses a repeater farther than half the
+       way to the far loads, and searches: after each repeater, move or exchange of the change's
+       gates on the worst net it estimates again and keeps the step that brings the plan nearest the
+       limit. A net whose driver's output transition is over twice an inv_1's is not tapped. The pool
+       has clusters of gates alone over the register file and the controller and drive-2 inverters,
+       MUX2s and NOR2s (specification, *Scan and spare cells*). Base loads can still go behind a
+       repeater. The estimate still uses placement parasitics (run record *Seventh release run:
+       release 1.1*).
      - equiv, crossings and slack of the respin's sign-off, which pass (run record *Respin with
        slew-aware spare picks on the second release base*)

@@ -40,3 +40,7 @@ release_3,signoff,67726,649956,46.8,1.488,0.0,0.0,0.054,0,0,136,"clean clone of 
 release_4,eco (stopped),66645,639294,46.1,1.368,0.0,0.0,0.058,0,0,89,"clean clone of 7834d45 (lattice spare pool): detailed route clean; functional ECO stopped in its placement check on two antenna diodes inside tie cells' padding (global route figures) (run record *Fourth and fifth release runs: the spare pool on a lattice*)"
 release_5,signoff (electrical failed),66853,639996,46.1,1.967,0.0,0.0,0.047,0,0,105,"clean clone of 6ad5078 and the fourth run's folder continued at that commit, same databases: base SIGNOFF FAIL (7 clock pins over 0.5 ns at ss, scan_in[3] without a port buffer); own checks 33 passed, spare share 3.02%; Change 1 stopped on its slew estimate (run record *Fourth and fifth release runs: the spare pool on a lattice*)"
 dev_6,signoff (record and stale pending rows failed),66860,640777,46.2,1.954,0.0,0.0,0.050,0,0,93,"fourth run's folder at eb48cc3 plus clkbuf_8 for lone clock pins, from the scan stitch on: slew and port_buffers pass, DRC/LVS/antenna clean; fails only the two pending rows with nothing under them and record against release 1.0's figures; own checks 33 passed, share 3.02%; Change 1 stopped on slew (run record *Fourth and fifth release runs: the spare pool on a lattice*)"
+release_6,global_place (stopped),,,,,,,,,,27,"clean clone of 219ca49 (one-stage MUX2 repeater): stopped by hand once plan-only trials showed Change 2 over its slew estimate on that pool (run record *Sixth to ninth release runs: a spare pool for the respin*)"
+release_7,signoff (clocks failed),67004,641405,46.2,2.434,0.0,0.0,0.065,0,0,80,"clean clone of c46bbaa (pool with clusters of gates alone); base ECO stopped on ODB-0359, folder continued at eeac327: base SIGNOFF FAIL clocks (port skew 0.611 ns); own checks 33 passed; Change 1 stopped in routing, passed at 32b40c6 in its third try (run record *Sixth to ninth release runs: a spare pool for the respin*)"
+release_8,cts (stopped),,,,,,,,,,28,"clean clone of eeac327: stopped by hand, same clock tree stage as the seventh run (run record *Sixth to ninth release runs: a spare pool for the respin*)"
+release_9,signoff (electrical failed),66891,640798,46.2,2.062,0.0,0.0,0.036,0,0,81,"clean clone of a549262: base SIGNOFF FAIL electrical (u_post2.u_macro/dout1[2] 28.47 fF, limit 27.56), all else passed, port skew 0.269 ns; own checks 33 passed, spare share 3.02%; Change 1 passed in one try; Change 2 stopped by hand (run record *Sixth to ninth release runs: a spare pool for the respin*)"

@@ -32,16 +32,16 @@ and Change 2 (on Change 1) 19 spare gates and one `aclk` spare flop, each in one
 spare pool is 4.12% of the cell area against the requirements' 3%.
 
 **The current flow has no release yet.** Since release 1.0 the spare pool lies on a staggered
-lattice (specification, *Scan and spare cells*): 304 clusters and 8 lone `aclk` flops, 3.02% of the
-cell area on the final database, every kind within 59.0 um, and the own checks pass in full (33
-passed). Two release runs from clean clones of it (run record *Fourth and fifth release runs: the
-spare pool on a lattice*) did not reach release 1.1: the base's sign-off failed `electrical` on 7
-clock pins (a clock net that the detailed route's antenna repair moved onto met1 and met2) and on
-`scan_in[3]` without a port buffer. Both are fixed in the flow (larger buffers for lone clock pins,
-scan input buffers at the scan stitch), and a development run with the fixes passed every sign-off
-check of the base but the comparison with release 1.0's recorded figures. Change 1 still stops on
-its slew estimate, since the sparser pool has no spare near enough to its drivers (design review
-U10), so the respin is not built on this base. Release 1.0 stays the release.
+lattice with clusters of gates alone over the register file and the controller (specification,
+*Scan and spare cells*): 309 clusters, 13 of gates alone and 8 lone `aclk` flops, 3.02% of the cell
+area on the final database, every kind within 58.3 um, own checks 33 passed. The change scripts'
+slew repair searches over repeaters, moves and exchanges of their gates (design review U10). Four
+release runs from clean clones (run record *Sixth to ninth release runs: a spare pool for the
+respin*) did not reach release 1.1. The ninth (commit a549262) built the base in 81 minutes, and its
+sign-off gave `SIGNOFF FAIL ppmd: 28 passed; failed: electrical` on one SRAM read-data net (28.47 fF
+against 27.56 fF), every other check passing; its Change 1 routed clean in one try. The miss is fixed
+in the base ECO (commit 16330a5), which no release run has carried yet. Release 1.0 stays the
+release.
 
 ## RTL freeze
 
@@ -67,7 +67,7 @@ estimates, since the SRAMs have a typical timing view only, which sign-off derat
 | throughput at ten iterations | at most 7,000 cycles a codeword | 5,341 cycles | 5,341 cycles (bench) | 5,341 cycles (bench) | bench `test=workload`, respin bench |
 | utilization of the area left after macros, halos and keep-out | 45% at RTL freeze | 46.8% on the final database (649,956 um2 in 1,388,202 um2) | same cells | same cells | release run 3, `flow/check_floorplan.py` |
 | outline | about 3:2 | 2,400 x 1,553 um (1.55), 3,727,200 um2, the locked goal | same | same | release run 3 |
-| spare pool | 3% of cell area, every spot within 60 um of each kind | release 1.0: 4.12% (427 clusters of six cells, fixed in place); NAND2 59.4 um, NOR2 58.2, inverter 58.1, MUX2 58.2, XOR2 59.5, flop 57.3 um. Lattice pool of the current flow: 3.02% (304 clusters and 8 lone `aclk` flops); NAND2 57.7 um, NOR2 57.5, inverter 57.6, MUX2 59.0, XOR2 58.8, flop 57.7 um, on a base that is not signed off | the base's pool | the base's pool | release run 3; release run 5 for the lattice pool; `flow/check_floorplan.py` |
+| spare pool | 3% of cell area, every spot within 60 um of each kind | release 1.0: 4.12% (427 clusters of six cells, fixed in place); NAND2 59.4 um, NOR2 58.2, inverter 58.1, MUX2 58.2, XOR2 59.5, flop 57.3 um. Pool of the current flow: 3.02% (309 clusters, 13 of gates alone, 8 lone `aclk` flops); NAND2 56.0 um, NOR2 55.9, inverter 56.0, MUX2 58.3, XOR2 58.3, flop 57.2 um, on a base that is not signed off | the base's pool | the base's pool | release run 3; release run 9 for the current pool; `flow/check_floorplan.py` |
 | spare gates a change | at most 30, no cell added or moved | | 8 gates (2 NAND2, 2 NOR2, 4 inverters, two of them a repeater), one try; 0 cells added, removed, resized or moved | 19 gates (8 inverters, 6 of them repeaters, 6 MUX2, 4 NOR2, 1 XOR2) and one `aclk` flop, one try; 0 cells added, removed, resized or moved | release run 3 |
 | layers through li1 | identical to the base | | identical (layout XOR PASS, 33 layers) | identical (layout XOR PASS, 33 layers) | release run 3 |
 | scan | full scan, chains on one clock each | 7 clk chains of 1,346 to 1,347 flops, 1 aclk chain of 124, all traced and shifted (9 passed), every chain on one clock |  | all 8 chains traced and shifted (9 passed) | release run 3 |
@@ -118,15 +118,18 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 
 ## Known weaknesses
 
-* The change scripts' slew repair puts far loads of an over-limit net behind two spare inverters,
-  base loads included, and takes the nearest free inverter wherever it is (design review U10). The
-  estimate that decides it uses placement parasitics, not the route.
+* The change scripts' slew repair can still put base loads behind a repeater (design review U10).
+  The estimate that decides it uses placement parasitics, not the route.
 * The put-back of a removed li1 via (0.3 um met1 stub, design review U9) has run on the changes of
-  one base only (three respin runs, the last two with the same result).
-* The lattice spare pool of the current flow meets its share (3.02%) and reach, and its base passed
-  sign-off in a development run, but the change scripts' slew repair cannot find a spare near enough
-  to Change 1's drivers (Change 1 stops before routing; run record *Fourth and fifth release runs:
-  the spare pool on a lattice*). No clean release run of the current flow exists.
+  release 1.0's base (three respin runs) and on Change 1 of the seventh release run, whose sign-off
+  was not reached.
+* No release run of the current flow has passed sign-off. The ninth failed on one SRAM output's
+  capacitance, which the base ECO now measures against the SRAM's own limit (commit 16330a5, run on
+  the ninth run's routed database only). The respin on the current pool has passed Change 1's route
+  in the seventh and ninth runs; its sign-off and Change 2 on a released base are not done (run
+  record *Sixth to ninth release runs: a spare pool for the respin*).
+* The spare flops of the `clk` clusters have no reset (sdfxtp_1); a change that needs one takes it
+  through a spare gate. The lone `aclk` flops keep theirs.
 * Release 1.0's ECO rounds stopped once each on DRT-1231 at `u_ldpc.u_sched.pop_index_q[6]`/RESET_B
   and were started again in a new session with that cell's nets unrouted. As read from the router's
   source and the geometry, the base's wire reached the pin's east end across a boundary of the
