@@ -364,7 +364,7 @@ was made.
        limit. A net whose driver's output transition is over twice an inv_1's is not tapped. The pool
        has clusters of gates alone over the register file and the controller and drive-2 inverters,
        MUX2s and NOR2s (specification, *Scan and spare cells*). Base loads can still go behind a
-       repeater. The estimate still uses placement parasitics (run record *Seventh release run:
-       release 1.1*).
+       repeater. The estimate still uses placement parasitics (run record *Sixth to ninth
+       release runs: a spare pool for the respin*).
      - equiv, crossings and slack of the respin's sign-off, which pass (run record *Respin with
        slew-aware spare picks on the second release base*)
