@@ -132,9 +132,21 @@ database the stage now finds the pin and guides it with ``u_post0.macro_dout1[0]
 in its first try (6 gates, one round, 0 routing and 0 antenna violations, li1 kept). Its sign-off
 and Change 2 were stopped by hand at 11:10, to free the cores for the two continuations below.
 
-*Continuations of the ninth run* (copies of its build folder, not release runs): at 32b40c6 the
-respin (both changes, their hand-off views and sign-off) on the ninth run's base, and at 16330a5 the
-base from the ECO stage on with its sign-off and own checks. CONTINUATIONS
+*Continuations of the ninth run* (copies of its build folder, not release runs): at 32b40c6 the respin
+(both changes, their hand-off views and sign-off) on the ninth run's base, and at 16330a5 the base from
+the ECO stage on with its sign-off and own checks. The base's continuation rerouted
+``u_post0.macro_dout1[0]`` and ``u_post2.macro_dout1[2]`` along their corridors, its ECO route ended
+with 0 routing and 0 antenna violations, and its sign-off gave ``SIGNOFF PASS ppmd: 29 passed`` with
+setup, hold and the other figures of the ninth run unchanged (setup +2.062 ns, hold +0.036 ns, port
+skew 0.269 ns), own checks 33 passed, scan shift 9 passed and XCHECK PASS. ``signoff run --release`` on
+it then gave ``SIGNOFF PASS ppmd: 30 passed``, with the lock judged. The respin's continuation had
+Change 1 as in the ninth run (one try, clean). Change 2 planned 20 gates (21 in its second try) and one
+``aclk`` flop within its slew estimate, but its routing left violations in each try: 6 routing
+violations and one via that changes li1 in the first (``spare_220_nand2`` given up), 5 routing
+violations in the second (``spare_323_mux2`` given up); the third try was running when this record was
+written, and neither revision's sign-off was reached. Change 2's nets cross the register file's column
+beside the east edge, where the clusters of gates alone now stand; why the router leaves shorts there
+was not read.
 
 Sign-off
 --------
@@ -148,10 +160,13 @@ seventh run, base             ``SIGNOFF FAIL ppmd: 28 passed; failed: clocks`` (
 ninth run, base               ``SIGNOFF FAIL ppmd: 28 passed; failed: electrical`` (one      33 passed; scan
                               SRAM output at 28.47 fF)                                       shift 9 passed;
                                                                                              XCHECK PASS
-SIGNOFF_ROWS
+ninth run's folder at 16330a5 ``SIGNOFF PASS ppmd: 29 passed`` (a continuation from the      33 passed; scan
+from the ECO stage, base      ECO stage, not a release run)                                  shift 9 passed;
+                                                                                             XCHECK PASS
 ============================= ============================================================== ==================
 
-``signoff run --release`` was not run, since no configuration passed.
+``signoff run --release`` was run on the base's continuation only (``SIGNOFF PASS ppmd: 30 passed``); it is not a
+release run, since that folder was not built from one commit.
 
 Before and after
 ----------------

@@ -40,8 +40,9 @@ release runs from clean clones (run record *Sixth to ninth release runs: a spare
 respin*) did not reach release 1.1. The ninth (commit a549262) built the base in 81 minutes, and its
 sign-off gave `SIGNOFF FAIL ppmd: 28 passed; failed: electrical` on one SRAM read-data net (28.47 fF
 against 27.56 fF), every other check passing; its Change 1 routed clean in one try. The miss is fixed
-in the base ECO (commit 16330a5), which no release run has carried yet. Release 1.0 stays the
-release.
+in the base ECO (commit 16330a5): continued from the ECO stage in a copy of the ninth run's folder,
+the base gave `SIGNOFF PASS ppmd: 29 passed`, own checks 33 passed, but that is not a release run,
+and the respin on this base has not reached sign-off. Release 1.0 stays the release.
 
 ## RTL freeze
 
@@ -124,8 +125,8 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
   release 1.0's base (three respin runs) and on Change 1 of the seventh release run, whose sign-off
   was not reached.
 * No release run of the current flow has passed sign-off. The ninth failed on one SRAM output's
-  capacitance, which the base ECO now measures against the SRAM's own limit (commit 16330a5, run on
-  the ninth run's routed database only). The respin on the current pool has passed Change 1's route
+  capacitance, which the base ECO now measures against the SRAM's own limit (commit 16330a5, run only
+  as a continuation of the ninth run's folder, whose base then passed sign-off). The respin on the current pool has passed Change 1's route
   in the seventh and ninth runs; its sign-off and Change 2 on a released base are not done (run
   record *Sixth to ninth release runs: a spare pool for the respin*).
 * The spare flops of the `clk` clusters have no reset (sdfxtp_1); a change that needs one takes it
