@@ -67,7 +67,9 @@ reason = "the SRAM Liberty sets a 0.04 ns transition limit on its address and ma
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot",
          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
-         "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+         "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "every writable field lies in byte 0 of a word-aligned register, so the two low address bits, the protection bits, wstrb[3:1] and wdata[31:8] are ignored (interface, Register port)"
 
 [[allow]]
