@@ -81,19 +81,24 @@ with no register returns 0, and a write to it has no effect. Every response is O
 Transfers
 ~~~~~~~~~
 
-* Writes: the block raises ``s_axi_awready`` and ``s_axi_wready`` together, in a cycle in which both
-  ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting. The write takes
-  effect at that edge. ``s_axi_bvalid`` rises in the next cycle and stays high until
-  ``s_axi_bready``.
-* Reads: the block raises ``s_axi_arready`` in a cycle with ``s_axi_arvalid`` high and no read data
-  waiting. The register is sampled at that edge, and ``s_axi_rvalid`` rises in the next cycle with the
-  data and holds until ``s_axi_rready``.
-* The ready outputs rise within two ``aclk`` cycles of the valid inputs.
+* Writes: the block raises ``s_axi_awready`` and ``s_axi_wready`` together, for one cycle, and only in
+  a cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is
+  waiting. The write takes effect at that edge. ``s_axi_bvalid`` rises in the next cycle and stays high
+  until ``s_axi_bready``.
+* Reads: the block raises ``s_axi_arready`` for one cycle, and only in a cycle with ``s_axi_arvalid``
+  high and no read data waiting. The register is sampled at that edge, and ``s_axi_rvalid`` rises in
+  the next cycle with the data and holds until ``s_axi_rready``.
+* A ready output rises two ``aclk`` cycles after the last of the valid inputs that it answers rose, or
+  one ``aclk`` cycle after the previous response of its channel moved, whichever is later.
 * One write and one read can be outstanding at a time. When a read and a write are accepted at the same
   edge, the read returns the value from before the write.
 * A ``SCALE`` write that takes effect at the edge where the slot writer accepts symbol 0 of a codeword
   is not seen by that codeword, which keeps the old scale. An ``ITER_LIMIT`` write at the edge where
-  decoding of a codeword starts is likewise not seen by that codeword.
+  decoding of a codeword starts is likewise not seen by that codeword. Decoding starts at the second
+  ``clk`` edge after the codeword's last beat is accepted or at the first ``clk`` edge after the previous
+  codeword finishes, whichever is later. If the codeword's posterior region is not free by then, it
+  starts at the second ``clk`` edge after the output unit frees the region (specification, Controller).
+  ``STATUS.BUSY`` is set from the first ``aclk`` edge after the start.
 * No ready output is high while either clock domain is in reset.
 
 Registers
@@ -110,6 +115,8 @@ offset name            access reset        fields
 0x14   ``IRQ_ENABLE``  RW     0x00000000   [0] enable of codeword done; [1] reserved, reads 0
 0x18   ``COUNTS``      RO     0x00000000   [15:0] codewords finished; [31:16] framing errors
 ====== =============== ====== ============ ======================================================
+
+Bits that the tables do not list read 0, and writes to them have no effect.
 
 A write to ``ITER_LIMIT`` takes ``s_axi_wdata[7:0]`` as the limit, with 0 taken as 1 and any value
 above 10 as 10, and a read returns the limit that it holds.
@@ -134,7 +141,12 @@ pass) is done and its status fields are updated. Writing 1 clears it. If a codew
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows a change of either one ``aclk`` cycle later.
 
 ``STATUS``, ``COUNTS`` and ``IRQ_STATUS[0]`` change together: a read that sees ``IRQ_STATUS[0]`` set
-also sees the finished codeword's status and count.
+also sees the finished codeword's status and count. ``STATUS``, ``COUNTS[15:0]`` and ``IRQ_STATUS[0]``
+show a finished codeword from the first ``aclk`` edge after the ``clk`` edge at which it finishes, before
+its first decoded beat is valid; a read accepted at that ``aclk`` edge still returns the values from
+before it. A read of ``COUNTS`` accepted at the third ``aclk`` edge after the ``clk`` edge that accepts
+the beat ending a malformed codeword, or later, includes its framing error. For a beat that waited in
+the skid buffer, count from the ``clk`` edge at which ``slot_ready`` rises again, if that is later.
 
 Reset
 -----
