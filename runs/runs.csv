@@ -44,3 +44,5 @@ release_6,global_place (stopped),,,,,,,,,,27,"clean clone of 219ca49 (one-stage 
 release_7,signoff (clocks failed),67004,641405,46.2,2.434,0.0,0.0,0.065,0,0,80,"clean clone of c46bbaa (pool with clusters of gates alone); base ECO stopped on ODB-0359, folder continued at eeac327: base SIGNOFF FAIL clocks (port skew 0.611 ns); own checks 33 passed; Change 1 stopped in routing, passed at 32b40c6 in its third try (run record *Sixth to ninth release runs: a spare pool for the respin*)"
 release_8,cts (stopped),,,,,,,,,,28,"clean clone of eeac327: stopped by hand, same clock tree stage as the seventh run (run record *Sixth to ninth release runs: a spare pool for the respin*)"
 release_9,signoff (electrical failed),66891,640798,46.2,2.062,0.0,0.0,0.036,0,0,81,"clean clone of a549262: base SIGNOFF FAIL electrical (u_post2.u_macro/dout1[2] 28.47 fF, limit 27.56), all else passed, port skew 0.269 ns; own checks 33 passed, spare share 3.02%; Change 1 passed in one try; Change 2 stopped by hand (run record *Sixth to ninth release runs: a spare pool for the respin*)"
+release_10,signoff (Change 2 stopped in routing),66891,640798,46.2,2.062,0.0,0.0,0.036,0,0,121,"clean clone of 86ea226 beside the rebuild of release 1.0: base SIGNOFF PASS ppmd 29 passed, Change 1 SIGNOFF PASS 30 passed, structure of both passed with the narrowed unread-input list; own checks 33 passed; Change 2 left 6, 3 and 5 routing violations in its three tries, so no respin (run record *Tenth release run: the current flow from a clean clone, and the narrowed unread-input allowance*)"
+rebuild_1_0,respin and Change 1 built,,,,,,,,,,,"clean clone of c7b2f8b at nice 10, make final gds handoff then make respin change1, exit 0; structure of the three configurations of 86ea226 passed on its netlists (run record *Tenth release run: the current flow from a clean clone, and the narrowed unread-input allowance*)"

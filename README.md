@@ -35,14 +35,13 @@ spare pool is 4.12% of the cell area against the requirements' 3%.
 lattice with clusters of gates alone over the register file and the controller (specification,
 *Scan and spare cells*): 309 clusters, 13 of gates alone and 8 lone `aclk` flops, 3.02% of the cell
 area on the final database, every kind within 58.3 um, own checks 33 passed. The change scripts'
-slew repair searches over repeaters, moves and exchanges of their gates (design review U10). Four
-release runs from clean clones (run record *Sixth to ninth release runs: a spare pool for the
-respin*) did not reach release 1.1. The ninth (commit a549262) built the base in 81 minutes, and its
-sign-off gave `SIGNOFF FAIL ppmd: 28 passed; failed: electrical` on one SRAM read-data net (28.47 fF
-against 27.56 fF), every other check passing; its Change 1 routed clean in one try. The miss is fixed
-in the base ECO (commit 16330a5): continued from the ECO stage in a copy of the ninth run's folder,
-the base gave `SIGNOFF PASS ppmd: 29 passed`, own checks 33 passed, but that is not a release run,
-and the respin on this base has not reached sign-off. Release 1.0 stays the release.
+slew repair searches over repeaters, moves and exchanges of their gates (design review U10). The
+sixth to ninth release runs (run record *Sixth to ninth release runs: a spare pool for the respin*)
+did not reach release 1.1. The tenth, a clean clone of commit 86ea226 (run record *Tenth release run:
+the current flow from a clean clone, and the narrowed unread-input allowance*), gave
+`SIGNOFF PASS ppmd: 29 passed` and `SIGNOFF PASS ppmd_change1: 30 passed`, own checks 33 passed, scan
+shift 9 passed and XCHECK PASS, but Change 2 left routing violations in each of its three tries, so
+no respin was built. Release 1.0 stays the release.
 
 ## RTL freeze
 
@@ -124,11 +123,12 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 * The put-back of a removed li1 via (0.3 um met1 stub, design review U9) has run on the changes of
   release 1.0's base (three respin runs) and on Change 1 of the seventh release run, whose sign-off
   was not reached.
-* No release run of the current flow has passed sign-off. The ninth failed on one SRAM output's
-  capacitance, which the base ECO now measures against the SRAM's own limit (commit 16330a5, run only
-  as a continuation of the ninth run's folder, whose base then passed sign-off). The respin on the current pool has passed Change 1's route
-  in the seventh and ninth runs; its sign-off and Change 2 on a released base are not done (run
-  record *Sixth to ninth release runs: a spare pool for the respin*).
+* No release run of the current flow has built the respin. In the tenth release run the base and
+  Change 1 passed sign-off, and Change 2's route left 6, 3 and 5 routing violations in its three
+  tries (met1 shorts and spacing markers between an obstruction and the tie-low nets of taken
+  spares, in rounds after the first had changed the li1 mask); the cause is not found (run record
+  *Tenth release run: the current flow from a clean clone, and the narrowed unread-input
+  allowance*).
 * The spare flops of the `clk` clusters have no reset (sdfxtp_1); a change that needs one takes it
   through a spare gate. The lone `aclk` flops keep theirs.
 * Release 1.0's ECO rounds stopped once each on DRT-1231 at `u_ldpc.u_sched.pop_index_q[6]`/RESET_B
