@@ -94,10 +94,10 @@ Transfers
   edge, the read returns the value from before the write.
 * A ``SCALE`` write that takes effect at the edge where the slot writer accepts symbol 0 of a codeword
   is not seen by that codeword, which keeps the old scale. An ``ITER_LIMIT`` write at the edge where
-  decoding of a codeword starts is likewise not seen by that codeword. Decoding starts at the second
-  ``clk`` edge after the codeword's last beat is accepted or at the first ``clk`` edge after the previous
-  codeword finishes, whichever is later. If the codeword's posterior region is not free by then, it
-  starts at the second ``clk`` edge after the output unit frees the region (specification, Controller).
+  decoding of a codeword starts is likewise not seen by that codeword. Decoding starts at the latest
+  of three ``clk`` edges: the second after the codeword's last beat is accepted, the first after the
+  previous codeword finishes, and the second after the output unit frees the codeword's posterior
+  region (specification, Controller).
   ``STATUS.BUSY`` is set from the first ``aclk`` edge after the start.
 * No ready output is high while either clock domain is in reset.
 
@@ -116,7 +116,8 @@ offset name            access reset        fields
 0x18   ``COUNTS``      RO     0x00000000   [15:0] codewords finished; [31:16] framing errors
 ====== =============== ====== ============ ======================================================
 
-Bits that the tables do not list read 0, and writes to them have no effect.
+Bits that the tables do not list read 0, and writes to them have no effect, apart from ``ITER_LIMIT``
+bits 7:4, which the limit clamp below reads.
 
 A write to ``ITER_LIMIT`` takes ``s_axi_wdata[7:0]`` as the limit, with 0 taken as 1 and any value
 above 10 as 10, and a read returns the limit that it holds.
