@@ -21,7 +21,7 @@ RESPIN := build/ppmd_respin
 define revision
 
 $(1)/stamps/eco: $(4) FORCE
-	@$$(call STAMP,$$(RESPIN_SETTINGS)) flow/respin/$(2).py flow/respin/eco.py flow/respin/route.py flow/scan_stitch.py \
+	@$$(call STAMP,$$(RESPIN_SETTINGS)) flow/respin/$(2).py flow/respin/eco.py flow/respin/route.py flow/respin/check_route.py flow/scan_stitch.py \
 	    $$(SDC_FUNC) $$(RESPIN_LIBS) $(3)
 
 # A try whose route leaves a via that changes li1 names a spare to give up (Eco.route); the change
@@ -112,5 +112,10 @@ RESPIN_CHECKS := nice python3 scripts/scan_shift_sim.py $(RESPIN)/final.odb --wo
 	XCHECK_BUILD=$(RESPIN)/xcheck nice bash scripts/reset_xcheck.sh --netlist $(RESPIN)/final.v \
 	    2>&1 | tee $(RESPIN)/logs/reset_xcheck.log || status=1;
 
-$(eval $(call revision_signoff,change1,change1,change1,))
+# The change route's own design-rule check (flow/respin/check_route.py) is tried on the base too: it must
+# find nothing there and find a via of another net planted on a pin (tests/check_route/run.sh).
+ROUTE_CHECK_TEST := nice bash tests/check_route/run.sh $(BASE_DIR)/final.odb $(CHANGE1)/check_route_test \
+	    2>&1 | tee $(CHANGE1)/logs/check_route_test.log || status=1;
+
+$(eval $(call revision_signoff,change1,change1,change1,$(ROUTE_CHECK_TEST)))
 $(eval $(call revision_signoff,both,respin,respin,$(RESPIN_CHECKS)))

@@ -5,6 +5,7 @@ import bisect
 import json
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -133,55 +134,25 @@ for name in state.get("antenna", []):
     print(f"{label}: {plain(name)} routed again along a comb of guides, {pins} pin gcells, "
           f"met3 bus of {length:.1f} um {offset:+d} gcells from the middle pin row", flush=True)
 
-# Route
+# Route. The router's own count includes markers against this round's met1 blockages, which exist
+# only for this route, and it does not see the vias put back below; the round's violations are
+# therefore counted by a check of the database as written, in a session of its own (check_route.py).
 os.makedirs(args.reports, exist_ok=True)
-tcl(f"detailed_route -verbose 1 -output_drc {args.reports}/{args.label}_route_drc.rpt -droute_end_iter 20")
-violations = count("drt::detailed_route_num_drvs")
+route_report = f"{args.reports}/{args.label}_route_drc.rpt"
+if os.path.exists(route_report):
+    os.remove(route_report)
+tcl(f"detailed_route -verbose 1 -output_drc {route_report} -droute_end_iter 20")
+router_violations = count("drt::detailed_route_num_drvs")
+router_markers = []
+if router_violations:
+    if not os.path.exists(route_report):
+        sys.exit(f"{label}: the router wrote no report of its {router_violations} violations")
+    with open(route_report) as handle:
+        router_markers = marker_centres(handle.read())
 for blockage in blockages:
     odb.dbObstruction_destroy(blockage)
-
-# A marker against one of the met1 blockages above is no fault of the layout, since the blockage exists
-# only for this route: where the router could not keep a net off one, a design-rule check of the
-# marker's surroundings without it decides instead.
-route_report = f"{args.reports}/{args.label}_route_drc.rpt"
-where = []
-if violations:
-    if not os.path.exists(route_report):
-        sys.exit(f"{label}: the router wrote no report of its {violations} violations")
-    with open(route_report) as handle:
-        where = marker_centres(handle.read())
-if violations and blockages:
-    if not os.path.exists(route_report):
-        sys.exit(f"{label}: the router wrote no report of its {violations} violations")
-    with open(route_report) as handle:
-        markers = re.split(r"(?=violation type:)", handle.read())
-    markers = [marker for marker in markers if marker.strip()]
-    if len(markers) != violations:
-        sys.exit(f"{label}: {len(markers)} markers in {route_report} for {violations} violations")
-    against = []
-    for marker in markers:
-        if re.search(r"srcs:.*\bobstruction\b", marker):
-            box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", marker)
-            if box is None:
-                sys.exit(f"{label}: a marker in {route_report} has no box: {marker.strip()}")
-            against.append([round(float(value) * 1000) for value in box.groups()])
-    where = [centre for marker in markers if not re.search(r"srcs:.*\bobstruction\b", marker)
-             for centre in marker_centres(marker)]
-    if against:
-        recheck = f"{args.reports}/{args.label}_blockage_drc.rpt"
-        if os.path.exists(recheck):
-            os.remove(recheck)
-        tcl(f"drt::check_drc -box {{{min(b[0] for b in against) - 2000} {min(b[1] for b in against) - 2000} "
-            f"{max(b[2] for b in against) + 2000} {max(b[3] for b in against) + 2000}}} -output_file {recheck}")
-        if not os.path.exists(recheck):
-            sys.exit(f"{label}: the design-rule check without the blockages wrote no report")
-        with open(recheck) as handle:
-            text = handle.read()
-        found = len(re.findall(r"violation type", text))
-        where += marker_centres(text)
-        print(f"{label}: {len(against)} router markers against this round's met1 blockages; without them "
-              f"{found} design-rule markers there", flush=True)
-        violations += found - len(against)
+print(f"{label}: the router reports {router_violations} violations with this round's {len(blockages)} met1 "
+      f"blockages in place", flush=True)
 
 # Check the antennas
 antenna_report = f"{args.reports}/{args.label}_antennas.rpt"
@@ -237,11 +208,18 @@ def compare():
 
 after, added, removed, outside = compare()
 
+# Nets outside the change that the router altered
+start_nets = {net.getName(): wire_signature(net) for net in start.getNets() if net.getSigType() not in ("POWER", "GROUND")}
+rerouted = sorted(net.getName() for net in block.getNets()
+                  if net.getName() not in touched and net.getName() in start_nets
+                  and wire_signature(net) != start_nets[net.getName()])
+
 # Put back each via onto li1 that the route removed from a net that is still on that pin: the old
 # via, appended to the net's wire at its old place with a met1 stub of 0.3 um along the row (its
 # met1 pad alone is under the minimum area), keeps its li1 square. The router drops such a via in a
-# later round, so this runs after each round's route, and a design-rule check of the stub's
-# surroundings decides whether it stays: a marker counts as a routing violation of the round.
+# later round, so this runs after each round's route. The net's wire before the put-back is kept, so
+# that a put-back that the check below finds a marker at can be taken out again; its removed via then
+# stays among the changes of the li1 mask, and the fixes below block the new accesses beside it.
 li1 = tech_db.findLayer("li1")
 put_back = []
 for words, (via_name, x, y), name in outside:
@@ -256,7 +234,8 @@ for words, (via_name, x, y), name in outside:
     net = inst.findITerm(pins[0].getMTerm().getName()).getNet() if inst is not None else None
     if net is None or net.getWire() is None:
         continue
-    name = net.getName()
+    backup = odb.dbWire.create(block)
+    backup.append(net.getWire())
     encoder = odb.dbWireEncoder()
     encoder.append(net.getWire())
     encoder.newPath(li1, "ROUTED")
@@ -264,34 +243,118 @@ for words, (via_name, x, y), name in outside:
     encoder.addTechVia(via)
     encoder.addPoint(x + 300, y)
     encoder.end()
-    put_back.append((via_name, x, y, name))
+    put_back.append((via_name, x, y, net, backup))
+    print(f"{label}: via {via_name} of {plain(net.getName())} put back at ({x / 1000:.2f}, {y / 1000:.2f})", flush=True)
+
+# The check covers every net that this round may have changed, 3 um around each, the vias put back and
+# the router's markers
+MARGIN = 3000
+boxes = []
+
+
+def wire_box(net):
+    """Box of a net's pins and of the points of its routed wire."""
+    term = net.getTermBBox()
+    xs, ys = [term.xMin(), term.xMax()], [term.yMin(), term.yMax()]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            xs.append(point[0])
+            ys.append(point[1])
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+for name in sorted(touched | set(rerouted)):
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        x0, y0, x1, y1 = wire_box(net)
+        boxes.append([x0 - MARGIN, y0 - MARGIN, x1 + MARGIN, y1 + MARGIN])
+for _, x, y, _, _ in put_back:
+    boxes.append([x - MARGIN, y - MARGIN, x + MARGIN, y + MARGIN])
+for x, y in router_markers:
+    boxes.append([x - MARGIN, y - MARGIN, x + MARGIN, y + MARGIN])
+# Merge overlapping boxes, so that no area is checked twice
+merged = []
+for box in sorted(boxes):
+    for other in merged:
+        if box[0] <= other[2] and box[2] >= other[0] and box[1] <= other[3] and box[3] >= other[1]:
+            other[:] = [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3])]
+            break
+    else:
+        merged.append(list(box))
+while True:
+    grown = []
+    for box in merged:
+        for other in grown:
+            if box[0] <= other[2] and box[2] >= other[0] and box[1] <= other[3] and box[3] >= other[1]:
+                other[:] = [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3])]
+                break
+        else:
+            grown.append(box)
+    if len(grown) == len(merged):
+        break
+    merged = grown
+boxes_file = f"{args.reports}/{args.label}_check_boxes.json"
+with open(boxes_file, "w") as handle:
+    json.dump(merged, handle)
+check_script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_route.py")
+check_report = f"{args.reports}/{args.label}_check_drc.rpt"
+
+
+def fresh_check():
+    """Markers of the database as it stands, written out and checked in a session of its own."""
+    design.writeDb(args.database)
+    if os.path.exists(check_report):
+        os.remove(check_report)
+    finished = subprocess.run(["openroad", "-no_init", "-python", check_script, args.database, check_report,
+                               boxes_file, "--threads", str(args.threads)], capture_output=True, text=True)
+    lines = finished.stdout.strip().splitlines()
+    said = re.fullmatch(r"check_route: (\d+) markers", lines[-1]) if lines else None
+    if finished.returncode != 0 or said is None or not os.path.exists(check_report):
+        sys.exit(f"{label}: the design-rule check of the written database failed (exit code "
+                 f"{finished.returncode}): {finished.stdout[-2000:]}{finished.stderr[-2000:]}")
+    with open(check_report) as handle:
+        markers = [marker for marker in re.split(r"(?=violation type:)", handle.read()) if marker.strip()]
+    if len(markers) != int(said.group(1)):
+        sys.exit(f"{label}: {len(markers)} markers in {check_report}, the check said {said.group(1)}")
+    return markers
+
+
+def marker_near(marker, x, y, reach=1000):
+    box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", marker)
+    x0, y0, x1, y1 = (round(float(value) * 1000) for value in box.groups())
+    return x0 - reach <= x <= x1 + reach and y0 - reach <= y <= y1 + reach
+
+
+markers = fresh_check()
+# A put-back with a marker within 1 um is taken out again, and the database checked once more
+while True:
+    bad = [entry for entry in put_back if any(marker_near(marker, entry[1], entry[2]) for marker in markers)]
+    if not bad:
+        break
+    for entry in bad:
+        via_name, x, y, net, backup = entry
+        odb.dbWire_destroy(net.getWire())
+        backup.attach(net)
+        put_back.remove(entry)
+        print(f"{label}: via {via_name} of {plain(net.getName())} at ({x / 1000:.2f}, {y / 1000:.2f}) taken out "
+              f"again, since the check finds a marker within 1 um", flush=True)
+    markers = fresh_check()
+for _, _, _, _, backup in put_back:
+    odb.dbWire_destroy(backup)
+violations = len(markers)
+where = [centre for marker in markers for centre in marker_centres(marker)]
+print(f"{label}: {violations} design-rule markers in {len(merged)} boxes around the changed nets, checked in a "
+      f"session of its own", flush=True)
 if put_back:
-    check = f"{args.reports}/{args.label}_put_back_drc.rpt"
-    if os.path.exists(check):
-        os.remove(check)
-    xs = [x for _, x, _, _ in put_back]
-    ys = [y for _, _, y, _ in put_back]
-    tcl(f"drt::check_drc -box {{{min(xs) - 3000} {min(ys) - 3000} {max(xs) + 3000} {max(ys) + 3000}}} "
-        f"-output_file {check}")
-    if not os.path.exists(check):
-        sys.exit(f"{label}: the design-rule check of the vias put back wrote no report")
-    with open(check) as handle:
-        text = handle.read()
-    markers = len(re.findall(r"violation type", text))
-    where += marker_centres(text)
-    for via_name, x, y, name in put_back:
-        print(f"{label}: via {via_name} of {plain(name)} put back at ({x / 1000:.2f}, {y / 1000:.2f})", flush=True)
-    print(f"{label}: {markers} design-rule markers within 3 um of the vias put back", flush=True)
-    violations += markers
     after, added, removed, outside = compare()
 print(f"{label}: {len(added)} vias onto li1 added and {len(removed)} removed, {len(outside)} change the li1 mask",
       flush=True)
-
-# Nets outside the change that the router altered
-start_nets = {net.getName(): wire_signature(net) for net in start.getNets() if net.getSigType() not in ("POWER", "GROUND")}
-rerouted = sorted(net.getName() for net in block.getNets()
-                  if net.getName() not in touched and net.getName() in start_nets
-                  and wire_signature(net) != start_nets[net.getName()])
 
 # Ask for another round where a fix is known, on the change's own nets alone: routing another net
 # again, one that the router moved aside, rippled through 27 nets of the register file in a trial. A
