@@ -136,7 +136,8 @@ for name in state.get("antenna", []):
 
 # Route. The router's own count includes markers against this round's met1 blockages, which exist
 # only for this route, and it does not see the vias put back below; the round's violations are
-# therefore counted by a check of the database as written, in a session of its own (check_route.py).
+# therefore the markers that a check of the database as written, in a session of its own
+# (check_route.py), finds and the start database does not have.
 os.makedirs(args.reports, exist_ok=True)
 route_report = f"{args.reports}/{args.label}_route_drc.rpt"
 if os.path.exists(route_report):
@@ -304,17 +305,20 @@ with open(boxes_file, "w") as handle:
     json.dump(merged, handle)
 check_script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_route.py")
 check_report = f"{args.reports}/{args.label}_check_drc.rpt"
+summary = []
 
 
 def fresh_check():
-    """Markers of the database as it stands, written out and checked in a session of its own."""
+    """Markers that the database as it stands adds to the start database's, written out and checked in
+    a session of its own."""
     design.writeDb(args.database)
     if os.path.exists(check_report):
         os.remove(check_report)
     finished = subprocess.run(["openroad", "-no_init", "-python", check_script, args.database, check_report,
-                               boxes_file, "--threads", str(args.threads)], capture_output=True, text=True)
+                               boxes_file, "--start", args.start, "--threads", str(args.threads)],
+                              capture_output=True, text=True)
     lines = finished.stdout.strip().splitlines()
-    said = re.fullmatch(r"check_route: (\d+) markers", lines[-1]) if lines else None
+    said = re.fullmatch(r"check_route: (\d+) markers, \d+ of the start database left out", lines[-1]) if lines else None
     if finished.returncode != 0 or said is None or not os.path.exists(check_report):
         sys.exit(f"{label}: the design-rule check of the written database failed (exit code "
                  f"{finished.returncode}): {finished.stdout[-2000:]}{finished.stderr[-2000:]}")
@@ -322,6 +326,7 @@ def fresh_check():
         markers = [marker for marker in re.split(r"(?=violation type:)", handle.read()) if marker.strip()]
     if len(markers) != int(said.group(1)):
         sys.exit(f"{label}: {len(markers)} markers in {check_report}, the check said {said.group(1)}")
+    summary[:] = [lines[-1]]
     return markers
 
 
@@ -349,8 +354,8 @@ for _, _, _, _, backup in put_back:
     odb.dbWire_destroy(backup)
 violations = len(markers)
 where = [centre for marker in markers for centre in marker_centres(marker)]
-print(f"{label}: {violations} design-rule markers in {len(merged)} boxes around the changed nets, checked in a "
-      f"session of its own", flush=True)
+print(f"{label}: {violations} design-rule markers that the start database does not have, in {len(merged)} boxes "
+      f"around the changed nets, checked in a session of its own ({summary[0]})", flush=True)
 if put_back:
     after, added, removed, outside = compare()
 print(f"{label}: {len(added)} vias onto li1 added and {len(removed)} removed, {len(outside)} change the li1 mask",

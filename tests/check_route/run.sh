@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Test of the respin route's own design-rule check (flow/respin/check_route.py): on a routed database it
 # must find no marker around the place where the fault goes, and on a copy with a via of another net
-# planted on a pin it must find markers there.
+# planted on a pin it must find markers there, also when the routed database is given as the start
+# whose markers are left out.
 #
 #   bash tests/check_route/run.sh [ROUTED.odb] [WORK]      (default build/ppmd/final.odb, build/check_route/test)
 
@@ -27,11 +28,13 @@ grep "^plant_short: via" "$work/plant.log"
 # Number of markers that check_route.py printed, or nothing where it did not end normally
 markers() {
     local db=$1 name=$2
-    openroad -no_init -python flow/respin/check_route.py "$db" "$work/$name.rpt" "$work/boxes.json" --threads 4 \
+    shift 2
+    openroad -no_init -python flow/respin/check_route.py "$db" "$work/$name.rpt" "$work/boxes.json" --threads 4 "$@" \
         > "$work/$name.log" 2>&1
     local status=$?
     local said
-    said=$(sed -n 's/^check_route: \([0-9][0-9]*\) markers$/\1/p' "$work/$name.log" | tail -n 1)
+    said=$(sed -n 's/^check_route: \([0-9][0-9]*\) markers\(, [0-9][0-9]* of the start database left out\)\{0,1\}$/\1/p' \
+        "$work/$name.log" | tail -n 1)
     echo "check_route test: $name exit $status, ${said:-no count} markers" >&2
     [ "$status" -eq 0 ] && echo "$said"
 }
@@ -43,6 +46,10 @@ fi
 bad=$(markers "$work/bad.odb" bad)
 if [ -z "$bad" ] || [ "$bad" -eq 0 ]; then
     misses+=("the copy with a planted via gave '${bad:-no count}' markers")
+fi
+against=$(markers "$work/bad.odb" bad_start --start "$odb")
+if [ -z "$against" ] || [ "$against" -eq 0 ] || [ "$against" != "$bad" ]; then
+    misses+=("the copy with a planted via, against the routed database as start, gave '${against:-no count}' markers, not the ${bad:-?} found alone")
 fi
 
 if [ ${#misses[@]} -gt 0 ]; then
