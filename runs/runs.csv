@@ -46,3 +46,4 @@ release_8,cts (stopped),,,,,,,,,,28,"clean clone of eeac327: stopped by hand, sa
 release_9,signoff (electrical failed),66891,640798,46.2,2.062,0.0,0.0,0.036,0,0,81,"clean clone of a549262: base SIGNOFF FAIL electrical (u_post2.u_macro/dout1[2] 28.47 fF, limit 27.56), all else passed, port skew 0.269 ns; own checks 33 passed, spare share 3.02%; Change 1 passed in one try; Change 2 stopped by hand (run record *Sixth to ninth release runs: a spare pool for the respin*)"
 release_10,signoff (Change 2 stopped in routing),66891,640798,46.2,2.062,0.0,0.0,0.036,0,0,121,"clean clone of 86ea226 beside the rebuild of release 1.0: base SIGNOFF PASS ppmd 29 passed, Change 1 SIGNOFF PASS 30 passed, structure of both passed with the narrowed unread-input list; own checks 33 passed; Change 2 left 6, 3 and 5 routing violations in its three tries, so no respin (run record *Tenth release run: the current flow from a clean clone, and the narrowed unread-input allowance*)"
 rebuild_1_0,respin and Change 1 built,,,,,,,,,,,"clean clone of c7b2f8b at nice 10, make final gds handoff then make respin change1, exit 0; structure of the three configurations of 86ea226 passed on its netlists (run record *Tenth release run: the current flow from a clean clone, and the narrowed unread-input allowance*)"
+release_11,signoff (Change 2 routing when recorded),66874,640558,46.1,1.947,0.0,0.0,0.033,0,0,181,"clean clone of 9bcaad1 for the base (181 min to the final database beside a clean clone of b38f72a, byte-identical), continued at 8bfbb6e from the base final stage: base SIGNOFF PASS ppmd 29 passed, Change 1 SIGNOFF PASS 30 passed in one try of two rounds, own checks 33 passed; Change 2 rounds 1 to 3 left 0 markers and 7, 7 and 4 li1 changes, not ended when recorded (run record *Eleventh release run: the change route's design-rule check in a session of its own*)"

@@ -34,14 +34,26 @@ spare pool is 4.12% of the cell area against the requirements' 3%.
 **The current flow has no release yet.** Since release 1.0 the spare pool lies on a staggered
 lattice with clusters of gates alone over the register file and the controller (specification,
 *Scan and spare cells*): 309 clusters, 13 of gates alone and 8 lone `aclk` flops, 3.02% of the cell
-area on the final database, every kind within 58.3 um, own checks 33 passed. The change scripts'
-slew repair searches over repeaters, moves and exchanges of their gates (design review U10). The
-sixth to ninth release runs (run record *Sixth to ninth release runs: a spare pool for the respin*)
-did not reach release 1.1. The tenth, a clean clone of commit 86ea226 (run record *Tenth release run:
-the current flow from a clean clone, and the narrowed unread-input allowance*), gave
-`SIGNOFF PASS ppmd: 29 passed` and `SIGNOFF PASS ppmd_change1: 30 passed`, own checks 33 passed, scan
-shift 9 passed and XCHECK PASS, but Change 2 left routing violations in each of its three tries, so
-no respin was built. Release 1.0 stays the release.
+area on the final database, every kind within 58.3 um. The change scripts' slew repair searches over
+repeaters, moves and exchanges of their gates (design review U10), and each routing round of a change
+is judged by a design-rule check of its written database in a session of its own, counting only the
+markers that the change's start database does not have (design review U9). The eleventh release run
+(run record *Eleventh release run: the change route's design-rule check in a session of its own*)
+built the base from a clean clone of commit 9bcaad1 and, after the change scripts' last fix, ran
+Change 1 and Change 2 from the base's final stage at commit 8bfbb6e, all with
+`make signoff SIGNOFF_FLAGS=--record`:
+
+| revision | `make signoff` (`signoff run --record`) | layout XOR through li1 | own checks |
+|---|---|---|---|
+| base | `SIGNOFF PASS ppmd: 29 passed` | | 33 passed, scan shift 9 passed, XCHECK PASS |
+| Change 1 | `SIGNOFF PASS ppmd_change1: 30 passed` | PASS, 33 layers | own check of the change route: PASS (0, 7 and 7 markers) |
+| respin (both changes) | not reached: Change 2 was still routing when this was written (rounds 1 to 3 of its first try left 0 design-rule markers and 7, 7 and 4 changes of the li1 mask) | | |
+
+runs/signoff.csv holds that run's figures for the base and Change 1; the respin's rows are still
+release 1.0's. On this machine the base has setup +1.947 ns at
+ss_100C_1v60, hold +0.033 ns at ff_n40C_1v95, 640,558 um2 of cells and 112.0 mW; the tenth release
+run's base, built from the same flow on an earlier machine, had +2.062 ns, +0.036 ns, 640,798 um2 and
+112.0 mW, and its tool versions were not recorded. Release 1.0 stays the release.
 
 ## RTL freeze
 
@@ -53,7 +65,7 @@ and is a goal on `die_area_um2` in the locked limits (`signoff/ppmd.limits.toml`
 ## Targets and results
 
 Each figure names the run that produced it. "Release run 3" is the release run of commit c7b2f8b
-(run record *Third release run*; sign-off figures in runs/signoff.csv). Its base databases are
+(run record *Third release run*; runs/signoff.csv now holds the eleventh release run's figures). Its base databases are
 byte-identical to those of release run 2 (run record *Second release run*), and its Change 1 and
 respin databases to those of respin run 3 (run record *Respin with slew-aware spare picks on the
 second release base*), where the slew of the changed nets was read on sign-off's parasitics. Paths through the SRAMs are
@@ -120,15 +132,19 @@ spare pool, the keep-out, pin sides, scan chains and the four-state reset check.
 
 * The change scripts' slew repair can still put base loads behind a repeater (design review U10).
   The estimate that decides it uses placement parasitics, not the route.
-* The put-back of a removed li1 via (0.3 um met1 stub, design review U9) has run on the changes of
-  release 1.0's base (three respin runs) and on Change 1 of the seventh release run, whose sign-off
-  was not reached.
-* No release run of the current flow has built the respin. In the tenth release run the base and
-  Change 1 passed sign-off, and Change 2's route left 6, 3 and 5 routing violations in its three
-  tries (met1 shorts and spacing markers between an obstruction and the tie-low nets of taken
-  spares, in rounds after the first had changed the li1 mask); the cause is not found (run record
-  *Tenth release run: the current flow from a clean clone, and the narrowed unread-input
-  allowance*).
+* A change's routing round leaves out every design-rule marker that its start database has in the
+  same boxes, since the router's checker run bare reports 151 li1 spacing markers on the base that
+  sign-off's routing check passes. A marker that a change leaves exactly where the start database
+  has the same one is therefore not seen by the change script; sign-off's routing and DRC checks of
+  each revision judge the whole layout.
+* The put-back of a removed li1 via (0.3 um met1 stub, design review U9) is kept only where the check
+  in a session of its own finds no marker within 1 um of it. In the eleventh release run Change 1's
+  only put-back and two of Change 2's were taken out again.
+* No release run of the current flow has built the respin. In the eleventh release run Change 2's
+  rounds left no design-rule marker, but 4 to 7 of its vias onto li1 still changed the li1 mask
+  after three rounds of its first try, and the run had not ended when the record was committed. The
+  rows of `ppmd_respin` in runs/signoff.csv are still release 1.0's, so `make signoff` of this
+  checkout fails for the respin, either in Change 2's route or in its comparison with those figures.
 * The spare flops of the `clk` clusters have no reset (sdfxtp_1); a change that needs one takes it
   through a spare gate. The lone `aclk` flops keep theirs.
 * Release 1.0's ECO rounds stopped once each on DRT-1231 at `u_ldpc.u_sched.pop_index_q[6]`/RESET_B
